@@ -20,8 +20,9 @@ set site asap7sc7p5t
 # Cells that no step may use: flip-flops without a scan twin, latches and the weakest gates
 set dont_use {DFFHQx4* DFFLQ* DHLx* DLLx* *xp33*}
 
-# Floorplan. The outline, width and height in um, is derived from the netlist until it is frozen here.
-set die_size {}
+# Floorplan. The outline, width and height in um, was frozen with the RTL. The floorplan still records the
+# netlist's sizing beside it.
+set die_size {235.440 196.560}
 set aspect_ratio 1.2
 set target_utilization 0.62
 set die_margin 2.16

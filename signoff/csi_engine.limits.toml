@@ -75,3 +75,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_candidate_cycles"
 max = 512
+
+# Outline fixed at RTL freeze: 235.440 x 196.560 um, 1.2 wide by 1 high at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 46279
