@@ -13,6 +13,8 @@ module alarm_latency_tb;
   logic       sensor_alarm_before = 1'b0;
   bit         measuring = 1'b0;
   bit         issued_at_rise = 1'b0;
+  logic [2:0] engines_at_rise = '0;
+  realtime    rise_time = 0.0;
   int         edge_count = 0;
   int         last_issue = 0;
   int         alarms = 0;
@@ -28,6 +30,8 @@ module alarm_latency_tb;
     if (bench.dut.u_droop_if.u_sensor.alarm === 1'b1 && sensor_alarm_before !== 1'b1) begin
       measuring = 1'b1;
       issued_at_rise = |bench.dut.rd_valid;
+      engines_at_rise = bench.dut.rd_valid;
+      rise_time = $realtime;
       edge_count = 0;
       last_issue = 0;
     end else if (measuring) begin
@@ -40,7 +44,8 @@ module alarm_latency_tb;
           alarms++;
           if (last_issue + 1 > worst)
             worst = last_issue + 1;
-          $display("alarm latency %0d cycles", last_issue + 1);
+          $display("alarm latency %0d cycles, sensor alarm at %0.3f ns, reads in flight on engines %b",
+                   last_issue + 1, rise_time, engines_at_rise);
           if (last_issue + 1 > LIMIT) begin
             violations++;
             $error("alarm latency %0d cycles is over the limit of %0d", last_issue + 1, LIMIT);
