@@ -42,7 +42,7 @@ SDC := constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
 FLOW_SETTINGS := flow/settings.tcl
 TIMED_STAGE := $(SDC) $(FLOW_SETTINGS) $(LAYOUT_HOOKS) flow/scenes.tcl flow/wire_rc.tcl
 
-.PHONY: all synth floorplan scan place cts grt droute final gds route picture clock-check views equiv scan-shift sensor-timing power-sources test early check \
+.PHONY: all synth floorplan scan place cts grt droute final gds route picture clock-check views equiv scan-shift sensor-timing power-sources worst-paths test early check \
   signoff clean FORCE
 all: route
 
@@ -253,6 +253,15 @@ sensor-timing: $(BUILD)/6_final.odb
 power-sources: $(BUILD)/6_final.odb
 	python3 scripts/power_sources.py $(BUILD)/6_final.def signoff/$(TOP)_power.toml
 
+# Worst setup, hold and crossing paths of the last whole sign-off run
+worst-paths: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/reports
+	PATHS_MODE=func PATHS_CORNER=SS PATHS_LIBS="$(SLOW_LIBS)" PATHS_RUN=build/signoff/$(TOP) \
+	  PATHS_ODB=$(BUILD)/6_final.odb PATHS_REPORT=$(BUILD)/reports/crossing_paths.txt \
+	  $(LAYOUT) scripts/worst_paths.tcl
+	python3 scripts/worst_paths.py build/signoff/$(TOP) $(BUILD)/reports/crossing_paths.txt \
+	  $(BUILD)/reports/worst_paths.txt
+
 # Every test of the project, as CI runs it
 test:
 	bash scripts/run_tests.sh
@@ -276,6 +285,7 @@ signoff:
 	$(MAKE) equiv || failed=$$((failed + 1)); \
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/logs/signoff.log || failed=$$((failed + 1)); \
 	$(MAKE) sensor-timing || failed=$$((failed + 1)); \
+	$(MAKE) worst-paths || failed=$$((failed + 1)); \
 	python3 scripts/sensor_ir.py build/signoff/$(TOP)/ir || failed=$$((failed + 1)); \
 	python3 scripts/scan_balance.py $(BUILD)/scan_chains.txt || failed=$$((failed + 1)); \
 	SIMULATOR="$(NETLIST_SIMULATOR)" python3 tests/scan/run_shift.py $(BUILD)/6_final.v $(BUILD)/scan_chains.txt \
