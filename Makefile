@@ -146,13 +146,38 @@ $(GDS): $(BUILD)/6_final.odb $(SENSOR_GDS) scripts/merge_gds.py
 # Routed block with its picture and clock check
 route: $(GDS) $(BUILD)/route.png $(BUILD)/reports/6_final_clock.txt
 
-# Insertion and skew of the tree at each corner, estimated after the tree and extracted after routing
+# Insertion and skew of the tree at the slow and the fast corner, estimated after the tree and extracted after
+# routing. Each corner is timed in a session of its own, on the folder's SS.spef and FF.spef when one is given.
+CLOCK_CORNERS := SS FF
+clock_sessions = rm -f $@.new; \
+	for corner in $(CLOCK_CORNERS); do \
+	  libs=$$SLOW_LIBS; [ $$corner = FF ] && libs=$$FAST_LIBS; \
+	  CLOCK_CHECK_STAGE=$(1) CLOCK_CHECK_CORNER=$$corner CLOCK_CHECK_LIBS="$$libs" \
+	    CLOCK_CHECK_SPEF=$(if $(2),$(2)/$$corner.spef) $(LAYOUT) flow/clock_check.tcl > $@.$$corner.log 2>&1 \
+	    || { grep -E '^clock report|Error' $@.$$corner.log; exit 1; }; \
+	  grep '^clock report' $@.$$corner.log >> $@.new; \
+	done; \
+	mv $@.new $@; \
+	cat $@
+
 clock-check: $(BUILD)/reports/4_cts_clock.txt
 
 $(BUILD)/reports/%_clock.txt: $(BUILD)/%.odb flow/clock_check.tcl scripts/clock_report.tcl
-	CLOCK_CHECK_STAGE=$* $(LAYOUT) flow/clock_check.tcl > $@.log 2>&1 || { grep -E '^clock report|Error' $@.log; exit 1; }
-	grep '^clock report' $@.log > $@
-	cat $@
+	$(call clock_sessions,$*)
+
+# Insertion of the routed block on the parasitics of the last whole sign-off run, for the chip's clock tree.
+# That run must have read this very layout, because its SPEF files would otherwise annotate another one.
+CLOCK_SIGNOFF := build/signoff/$(TOP)
+.PHONY: clock-insertion
+clock-insertion: $(BUILD)/reports/6_final_clock_signoff.txt
+
+$(BUILD)/reports/6_final_clock_signoff.txt: $(BUILD)/6_final.odb $(CLOCK_SIGNOFF)/report.json flow/clock_check.tcl \
+  scripts/clock_report.tcl
+	recorded=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"][sys.argv[2]])' \
+	  $(CLOCK_SIGNOFF)/report.json $(BUILD)/6_final.def) || true; \
+	[ "$$recorded" = "$$(sha256sum < $(BUILD)/6_final.def | cut -d' ' -f1)" ] \
+	  || { echo "clock check: $(CLOCK_SIGNOFF) did not read this $(BUILD)/6_final.def"; exit 1; }
+	$(call clock_sessions,6_final,$(CLOCK_SIGNOFF)/parasitics)
 
 # Pictures of the placed and the routed block
 picture: $(BUILD)/place.png
@@ -242,7 +267,7 @@ scan-shift: $(BUILD)/6_final.odb
 SENSOR_SPEF_DIR := build/signoff/$(TOP)/parasitics
 sensor-timing: $(BUILD)/6_final.odb
 	@for mode in func shift; do for corner in SS FF; do \
-	  libs="$(SLOW_LIBS)"; [ $$corner = FF ] && libs="$(FAST_LIBS)"; \
+	  libs=$$SLOW_LIBS; [ $$corner = FF ] && libs=$$FAST_LIBS; \
 	  SENSOR_MODE=$$mode SENSOR_CORNER=$$corner SENSOR_LIBS="$$libs" SENSOR_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
 	  SENSOR_SPEF=$(SENSOR_SPEF_DIR)/$$corner.spef SENSOR_DEF=$(BUILD)/6_final.def \
 	  SENSOR_REPORT=$(BUILD)/reports/sensor_timing_$${mode}_$$corner.txt \
