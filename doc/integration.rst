@@ -1,147 +1,481 @@
-=============================
-Batura-CSI integration notes
-=============================
+======================
+Batura-CSI integration
+======================
 
-``csi_engine`` is delivered as one hard block with its clock tree, power grid
-and scan chains. With its default of three matrix engines it contains 30 SRAMs and
-the droop-sensor macro at a fixed site, and you place it as a single macro. Its
-outline, derived from the three-engine netlist, is 235.440 x 196.560 um, and it is
-frozen at RTL freeze. Signals use M1 to M7 inside the block, and its supply pins are
-the M9 straps of its power mesh. The ports, formats and registers are specified in
-the Batura-CSI interface document, and the block's design in the Batura-CSI
-specification.
+``csi_engine`` is delivered as one hard ASAP7 block with its clock trees, power grid
+and scan chains, and you place it as a single macro. The block is 235.440 x 196.560 um
+and contains three matrix engines, 30 SRAMs and the droop-sensor macro at a fixed site.
+Signals are routed on M2 to M7 inside it, its signal pins are on M5 (north and south
+edges) and M6 (east and west edges), and its supply pins are the M9 straps of its power
+mesh. The abstract obstructs M1 to M9 over the whole outline, so none of your wires may
+cross the block. The ports, word formats and registers are given in the Batura-CSI
+interface document, and the design in the Batura-CSI specification.
+
+All coordinates below are in the block's own frame, with the origin at its south-west
+corner and the block in R0. A figure marked S3 comes from the whole sign-off of commit
+2d5e5da. The clock figures come from ``make clock-insertion`` at commit aa45694, run on
+the layout and the sign-off parasitics of S3 (``runs/clock_report.txt``).
 
 Clocks
 ======
 
-``clk`` enters at the centre of the north edge and ``clk_ring`` at the south edge.
-In func they run at 1.2 GHz and 250 MHz and are asynchronous to each other. The
-block's insertion delay to any sink is at most 380 ps with at most 60 ps of skew,
-and each port budget counts from the mean clock arrival at the block's registers,
-so you must balance the neighbouring registers of each interface to the same
-insertion. The ring ports are timed on ``clk_ring`` alone, so the previous and next
-ring nodes must launch and capture with ``clk_ring`` as it arrives at the block's
-pin, or with its phase.
+Both clocks are active on the rising edge. In func ``clk`` runs at 1.2 GHz (0.833 ns)
+and ``clk_ring`` at 250 MHz (4.0 ns), asynchronous to each other. In shift both come
+from the tester at 100 MHz, in phase at the block's pins.
 
-In shift, deliver both clocks from the tester at 100 MHz and in phase at the
-block's pins. The block builds its ring tree to the core tree's insertion for this
-mode, and its hold timing relies on the two clocks arriving together.
+.. list-table:: Clock entries
+   :header-rows: 1
+
+   * - Pin
+     - Edge of the block
+     - Position (um)
+     - Layer
+     - Pin capacitance, SS to FF (fF, S3 views)
+   * - ``clk``
+     - North, at the centre
+     - x = 117.708
+     - M5
+     - 2.85 to 3.35
+   * - ``clk_ring``
+     - South
+     - x = 116.172
+     - M5
+     - 2.75 to 3.24
+
+The insertion delay below runs from each clock pin to every sink of that clock. For
+``clk`` these are the 17,481 flops, the clock pins of the 30 SRAMs and the sensor's
+clock pin, and for ``clk_ring`` the 408 flops and two lockup latches of the ring.
+Each figure is the arrival midway between the early and the late arrival, which with
+the block's symmetric 5% derate is the delay without derates. The slow corner (SS) is
+0.63 V and 100 C, and the fast corner (FF) 0.77 V and 0 C. A BUFx2_ASAP7_75t_R drives
+each clock pin, as for every input.
+
+.. list-table:: Insertion delay in ps (make clock-insertion, commit aa45694, on S3)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Minimum
+     - Mean
+     - Maximum
+     - Skew
+     - Mean over the flops
+   * - ``clk``
+     - SS
+     - 221.7
+     - 236.7
+     - 257.6
+     - 35.8
+     - 236.6
+   * - ``clk``
+     - FF
+     - 141.2
+     - 157.0
+     - 176.8
+     - 35.6
+     - 156.9
+   * - ``clk_ring``
+     - SS
+     - 242.1
+     - 247.6
+     - 250.3
+     - 8.1
+     - 247.6
+   * - ``clk_ring``
+     - FF
+     - 162.0
+     - 165.1
+     - 167.9
+     - 5.9
+     - 165.1
+
+The figures are the same in func and shift. The latest ``clk`` sink is an SRAM clock
+pin of engine 2 and the earliest a flop of the report formatter. With the late derate
+the largest ``clk`` insertion is 276.5 ps at SS and the skew 35.3 ps, against the
+block's limits of 380 ps and 60 ps. The mean over the flops is the reference of the
+port budgets (see below), and it agrees within 0.1 ps with the clock arrival that S3
+measured (236.7 ps and 157.0 ps for ``clk``, 247.7 ps and 165.1 ps for ``clk_ring``,
+and 184.6 ps and 193.0 ps at the typical corner).
+
+Balance the registers of each neighbouring interface to the mean over the flops. The
+ring ports are timed on ``clk_ring`` alone, so the previous and the next ring node must
+launch and capture on ``clk_ring`` as it arrives at the block. In shift, deliver both
+clocks in phase at the block's pins. The ring tree is built to the core tree's
+insertion for this mode, and the block's shift hold timing relies on the two clocks
+arriving together. The block's Liberty views also carry the insertion as a function of
+the input transition, in the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+of each clock pin.
+
+Port budgets
+============
+
+A budget is the part of the period that your side of an interface uses. It counts from
+the clock edge as it arrives at the block's flops on average, which is the mean over
+the flops given above. The hand-off SDC names a register near that mean as the
+reference pin of every port delay (``u_snap_store.g_bank[8].queue_row[2][3]$_DFFE_PP_/CLK``
+for ``clk`` and ``u_cfg_ring.config_hold[82]$_DFFE_PP_/CLK`` for ``clk_ring``). The
+clock pins of the port registers lie within 15.5 ps of the mean at every corner in
+func (S3).
+
+An input must arrive at the pin no later than the budget after the reference edge, and
+must not change before that edge. For an output, your side has the budget from the pin
+to the next reference edge, setup included, and its hold requirement at the pin is 0
+after the edge. Inputs are
+driven by BUFx2_ASAP7_75t_R and outputs drive 4 fF, which stands for one input pin of
+yours and about 20 um of wire.
+
+.. list-table:: Port budgets (signoff/csi_engine.limits.toml, signoff/csi_engine.toml)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Mode
+     - Input budget
+     - Output budget
+   * - ``ce_valid``, ``ce_data``, ``ce_tag``, ``ce_ready``
+     - ``clk``
+     - func and shift
+     - 300 ps
+     - 300 ps
+   * - ``desc_valid``, ``desc_data``, ``desc_ready``
+     - ``clk``
+     - func and shift
+     - 420 ps
+     - 420 ps
+   * - ``slot_strobe``, ``slot_symbol``
+     - ``clk``
+     - func and shift
+     - 420 ps
+     -
+   * - ``rpt_valid``, ``rpt_data``, ``rpt_ready``
+     - ``clk``
+     - func and shift
+     - 440 ps
+     - 440 ps
+   * - ``ring_in``, ``ring_in_valid``, ``ring_out``, ``ring_out_valid``
+     - ``clk_ring``
+     - func and shift
+     - 1.6 ns
+     - 1.6 ns
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - func
+     - 300 ps
+     - 300 ps
+   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - ``clk``
+     - shift
+     - 2.0 ns
+     - 2.0 ns
+   * - ``rst_n`` (``clk``), ``rst_ring_n`` (``clk_ring``)
+     - as named
+     - shift
+     - 2.0 ns
+     -
+
+The minimum budget is 0 for every port. In func ``scan_mode`` and ``scan_en`` are held
+at 0 and the reset pins are asynchronous, so they carry no budget. In shift
+``scan_mode`` is held at 1. Note that ``ce_ready``, ``desc_ready`` and ``rpt_valid``
+are masked by the core reset after their registers, and that ``rpt_ready`` drives the
+report output register's load enable directly, so the 440 ps of ``rpt_ready`` leave
+368 ps inside the block for its fan-out to 33 flops.
+
+Pin order
+=========
+
+The pins are placed in interface groups, each in bit order inside a span of one edge,
+by ``flow/pins.tcl``. The file ``pin_order.txt`` of the hand-off views lists every pin
+with its edge, centre and layer, counterclockwise from the south-west corner. The M5
+pins are 0.024 um wide and 0.084 um deep on a 0.096 um pitch, and the M6 pins
+0.032 um wide and 0.069 um deep on a 0.128 um pitch.
+
+.. list-table:: Pins by edge, in the order of pin_order.txt
+   :header-rows: 1
+
+   * - Edge
+     - Pins in order
+     - Count
+     - Span (um)
+     - Layer
+   * - South, west to east
+     - ``clk_ring``, ``rst_ring_n``, ``ring_in_valid``, ``ring_in[0:15]``,
+       ``ring_out_valid``, ``ring_out[0:15]``
+     - 36
+     - x 116.172 to 119.532
+     - M5
+   * - East, south to north
+     - ``scan_mode``, ``scan_en``, ``scan_in[0:15]``, ``scan_out[0:15]``
+     - 34
+     - y 92.816 to 97.040
+     - M6
+   * - North, east to west
+     - ``rpt_ready``, ``rpt_data[31:0]``, ``rpt_valid``
+     - 34
+     - x 145.260 to 142.092
+     - M5
+   * - North
+     - ``clk``, then ``rst_n``
+     - 2
+     - x 117.708 and 116.652
+     - M5
+   * - North
+     - ``slot_symbol[15:0]``, ``slot_strobe``
+     - 17
+     - x 109.644 to 108.108
+     - M5
+   * - North
+     - ``desc_ready``, ``desc_data[63:0]``, ``desc_valid``
+     - 66
+     - x 82.572 to 76.332
+     - M5
+   * - West, north to south
+     - ``ce_ready``, ``ce_data[63:0]``, ``ce_tag[15:0]``, ``ce_valid``
+     - 82
+     - y 125.072 to 114.704
+     - M6
+
+Place your port registers close to these pins, or the budgets no longer hold.
 
 Resets
 ======
 
-``rst_n`` and ``rst_ring_n`` are active low. You can assert and release them
-asynchronously, because each is synchronized inside the block. Assert both at
-power-up, since the configuration crossing is initialised only then. Each can later
-be asserted on its own, with the effects listed under Resets in the Batura-CSI
-interface document. Note that ``ce_ready``, ``desc_ready`` and ``rpt_valid`` fall
-as soon as ``rst_n`` falls, without waiting for a clock edge, and that the ring
-node ignores ring words for the first ring cycles after ``rst_ring_n`` rises.
-While ``scan_mode`` is 1 each reset passes straight from its pin, so the tester must
-hold both pins inactive during shift.
+``rst_n`` resets the core domain and ``rst_ring_n`` the ring domain. Both are active
+low. You can assert them asynchronously, and each is released through a two-flop
+synchronizer on its own clock, so its clock must run for the release. A domain's
+synchronized reset ends at the second rising edge of its clock after the pin rises,
+and the domain first acts on inputs sampled at the third edge, or the fourth when the
+pin rises close to an edge. The ring node therefore discards the ring words of two
+ring cycles after ``rst_ring_n`` rises, or three. The core reset reaches ``ce_ready``,
+``desc_ready`` and ``rpt_valid`` at once, so all three fall as ``rst_n`` falls, before
+the next ``clk`` edge.
 
-A typical bring-up runs as follows:
+Assert both resets at power-up, because the hold register and the request of the
+configuration crossing are reset only when both are.
 
-1. Assert both resets, then release them.
-2. Write the configuration registers over the ring.
-3. Wait for ``ce_ready`` and ``desc_ready`` to rise, which shows that the core has
-   its copies.
-4. Load the codebook halves, then send triggers, snapshots and jobs.
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
 
-Pins and boundary conditions
-============================
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - The core is cleared. Report slots, job and write queues and the report buffer
+       are emptied, and every status field returns to 0. Everything accepted and not
+       yet sent is lost, and a report whose word 0 has been sent loses its word 1.
+       The ring registers and ring traffic are untouched. The core copies of the
+       configuration are reloaded through the crossing before ``ce_ready`` and
+       ``desc_ready`` rise, within 4 ring cycles of the later reset ending. SRAM
+       contents are kept, but a codebook half whose load the reset cut must be
+       loaded again.
+   * - ``rst_ring_n`` alone
+     - The ring registers return to their reset values and ring words arriving
+       during the reset are discarded, with ``ring_out_valid`` at 0. The core keeps
+       running, and the next transfer brings the reset values to the core copies.
+       Because REPORT_SHAPE returns to its reset value too, assert the ring reset
+       alone only when no report whose shape differs from it is in progress.
 
-The channel-estimator stream is on the west edge at mid-height, and the descriptor
-stream and the slot strobe are on the north edge west of the clock. The report
-stream is on the north edge east of the clock, the ring on the south edge and the
-scan ports on the east edge. The pin order file lists the pins of each edge in
-order, with the position and layer of each.
+While ``scan_mode`` is 1 each reset passes straight from its pin past its
+synchronizer, so the tester must hold both pins inactive during shift.
 
-The block's timing assumes that each input is driven by BUFx2_ASAP7_75t_R and that
-each output drives 4 fF, which stands for one neighbour input and about 20 um of
-wire. Place the neighbouring blocks so that their port registers sit close to these
-pins, or the budgets in the Batura-CSI specification no longer hold.
+Scan chains
+===========
 
-The static IR-drop limit of 2% a rail is taken by the block from its M9 supply pins
-inward. The drop of the chip grid up to those pins adds to it, so the chip's own
-share of the rail budget must be held separately.
+The block has 16 chains, from ``scan_in[n]`` to ``scan_out[n]``. They hold every flop
+but the 18 synchronizer flops, 17,871 in all. Fifteen chains hold 1,117 flops and chain 15
+holds 1,116, so a load takes 1,117 shift cycles. Chains 9 and 10 start on ``clk_ring``
+flops and pass to ``clk`` flops through a lockup latch each (``scan_lockup_9`` and
+``scan_lockup_10``, DLLx1_ASAP7_75t_R on ``clk_ring``, transparent while it is low),
+which adds no shift cycle. The chains are stitched through the flops' inverting
+outputs, so chains 0 to 14 give out the complement of the bits shifted in and chain 15
+gives them out true. ``build/csi_engine/scan_chains.txt`` lists every chain position
+with its instance, clock and parity.
 
-The ring
-========
+Shift with ``scan_mode`` and ``scan_en`` at 1 and both clocks at 100 MHz in phase. The
+sensor is disabled while ``scan_mode`` is 1. The shift simulation of the routed netlist
+passes through every chain, and shift hold closes with 12.0 ps to spare at FF (S3,
+``runs/scan_shift.rst``).
 
-The block is one node on the configuration ring, with node id 6'h01 (parameter
-``RING_NODE``). Set another id when you instantiate it if the ring already has a
-node 6'h01. The node adds one ``clk_ring`` cycle of latency and forwards all
-frames, so a read frame returns to its sender with the register value in its data
-word. A frame on the ring must be two words, since the node pairs words by
-counting them.
+Power
+=====
 
-Rules for L1 software
-=====================
+The supply pins are ``VDD`` and ``VSS``, 36 vertical M9 straps each, 2.0 um wide and
+running the core height from y = 2.151 um. The ``VSS`` straps are centred at
+x = 5.16 + 6.4k um and the ``VDD`` straps at x = 8.36 + 6.4k um (k = 0 to 35). Connect
+your supply to these straps from above.
 
-The L1 software must keep the two sequencing rules in the Batura-CSI interface document: send a
-report's jobs only once SNAP_COMPLETE shows its snapshot complete, and send a
-codebook load only when HALF_BUSY shows its half idle. Neither rule affects the
-results, but breaking either can hold the descriptor port and delay triggers of more
-urgent reports. It must also send at most eight jobs for a report and write
-REPORT_SHAPE of a slot only while the slot is idle. The channel estimator must start
-each snapshot with the beat for port 0, subband 0.
+.. list-table:: Grid of the block (flow/settings.tcl, flow/power.tcl), in um
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Spacing in a pair
+     - Pitch of a pair
+   * - M1, M2
+     - Followpins on the cell rows
+     - 0.018
+     -
+     - row
+   * - M5
+     - Straps
+     - 0.12
+     - 0.072
+     - 5.4
+   * - M6
+     - Straps
+     - 0.288
+     - 0.096
+     - 5.4
+   * - M7
+     - Straps over every other M5 pair
+     - 0.544
+     - 0.192
+     - 10.8
+   * - M8
+     - Horizontal mesh
+     - 2.0
+     - 1.2
+     - 6.4
+   * - M9
+     - Vertical mesh, the supply pins
+     - 2.0
+     - 1.2
+     - 6.4
+   * - M5 over the macros
+     - Straps onto the SRAM and sensor M4 supply pins
+     - 0.216
+     - 0.096
+     - 2.16
+
+The IR figures assume flip-chip bumps of 16 um in rows 43.2 um apart from y = 10.8 um,
+and along each row a bump every 21.6 um from x = 10.8 um, alternately ``VDD`` and
+``VSS`` with ``VDD`` first. That gives five rows of 11 bumps, 30 on ``VDD`` and 25 on
+``VSS``. The static analysis feeds each rail at every strap of its own under each of
+its bumps, 75 points on ``VDD`` and 60 on ``VSS`` (``scripts/power_sources.py``,
+``signoff/csi_engine_power.toml``). With these feeds and 146.9 mW (the workload run,
+func, typical corner) the drop is 1.77% (12.4 mV) on ``VDD`` at the job SRAM and 1.72%
+(12.0 mV) on ``VSS`` at the report-state SRAM, against a limit of 2% (S3). The limit
+counts from the M9 pins inward, so the drop of your grid up to the pins comes on top.
+If your bumps lie differently, the drop must be checked again with your feed points.
+
+Droop sensor
+============
+
+The sensor (``u_droop_if.u_sensor``, cell ``droop_sensor``) is inside the block, so
+you have nothing to place for it. It is 10 x 6 um and fixed in R0 at (100.944,
+105.120), with its centre at 45% of the width and 55% of the height. A hard placement
+blockage of 4 um on every side, from (96.944, 101.120) to (114.944, 115.120), and a
+halo of the same size keep cells and taps out (``flow/macros.tcl``). Its view blocks
+M1, and M2 to M4 except a strip 0.144 um wide along its west edge, from 1.296 um to
+4.824 um up that edge, where its signal pins on M3 are reached. Its ``VDD`` and ``VSS``
+pins are M4 bars along its north side, fed by the macro straps on M5.
+
+The sensor is clocked by ``clk`` and its pin is one of the sinks in the insertion
+table. Its Liberty views hold the 60 ps from that pin to its sampling clock inside
+every arc. Its inputs need 90 ps setup and 20 ps hold at every corner, and its outputs
+are valid 150 ps (slow), 120 ps (typical) and 90 ps (fast) after the clock pin. In
+shift ``en`` is held at 0 through ``scan_mode``, so only 12 of its 13 input pins are
+timed there.
+
+.. list-table:: Sensor interface slack in ps (S3, runs/sensor_timing.txt)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - func
+     - SS
+     - 566.2
+     - 61.4
+     - 587.5
+     - 124.1
+   * - func
+     - FF
+     - 648.3
+     - 14.9
+     - 680.6
+     - 70.6
+   * - shift
+     - SS
+     - 9737.9
+     - 61.4
+     - 9754.5
+     - 124.1
+   * - shift
+     - FF
+     - 9818.8
+     - 14.9
+     - 9847.6
+     - 70.6
 
 Hand-off views
 ==============
 
-The views are built from a clean checkout by the make targets below, and the
-sources in the repository are handed off as they are. The files named are under
-``build/csi_engine`` unless the path says otherwise.
+Build the views from a clean checkout with ``make route views THREADS=4``. The release
+run is ``make signoff``, which rebuilds the block, writes the views and runs the
+sign-off.
+``make clock-insertion`` then times the clock trees on that run's parasitics and stops
+if the run did not read the current layout. ``make views`` writes the following files
+into ``build/csi_engine/views``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 50 32
 
-   * - View
+   * - File
      - Contents
-     - Source
-   * - GDS
-     - The routed block, merged with the standard-cell layouts and the sensor's
-       placeholder layout. The kit has no SRAM layouts, so the SRAMs stay empty
-       cells with their macro names.
-     - ``make gds`` (also built by ``make route``), ``6_final.gds``
-   * - Netlist
-     - The routed netlist with scan chains and clock tree, in Verilog.
-     - ``make final``, ``6_final.v``
-   * - DEF
-     - The routed block with its placement, wiring and pins.
-     - ``make final``, ``6_final.def``
-   * - SDC
-     - The block's constraints for func and for shift, with the port budgets.
-     - ``constraints/func.sdc``, ``constraints/shift.sdc`` and
-       ``constraints/interfaces.sdc``
-   * - Sensor views
-     - LEF, Liberty for each corner and Verilog model of ``droop_sensor``, with its
-       interface timing. The LEF leaves a narrow strip open on M2 to M4 along the
-       west edge for access to the signal pins.
-     - ``views/droop_sensor.*``
-   * - Sensor layout
-     - Placeholder layout of ``droop_sensor``.
-     - ``make views``, ``build/views/droop_sensor.gds``
-   * - Pin order
-     - The pins of each edge in order, with their positions and layers.
-     - ``make floorplan``, ``pin_order.txt``
-   * - LEF
-     - The abstract with the outline, the pins and the obstructions of the routing
-       and supply layers.
-     - Not produced yet
-   * - Liberty
-     - One view for each sign-off corner (slow and fast), with the port timing of
-       the routed block.
-     - Not produced yet
-   * - SPEF
-     - Parasitics of the routed block.
-     - Not produced yet
+   * - ``csi_engine.lef``
+     - Abstract with the outline, the signal pins, the ``VDD`` and ``VSS`` straps on
+       M9 and obstructions of M1 to M9 over the whole outline
+   * - ``csi_engine.v``
+     - Routed netlist with the scan chains and clock trees, without fill, tap and
+       decap cells
+   * - ``csi_engine_slow.lib``, ``csi_engine_typical.lib``, ``csi_engine_fast.lib``
+     - Timing model of the routed block at SS, TT (0.70 V, 25 C) and FF, with the
+       port timing in func and the clock-tree insertion, each written in a session
+       of its own corner
+   * - ``csi_engine_slow.spef``, ``csi_engine_typical.spef``, ``csi_engine_fast.spef``
+     - Parasitics of the routed block from the router's extraction, one file a
+       corner
+   * - ``csi_engine_func.sdc``, ``csi_engine_shift.sdc``
+     - The block's constraints of each mode, written out whole with the budgets'
+       reference pins
+   * - ``droop_sensor.lef``
+     - Sensor abstract
+   * - ``droop_sensor_ss.lib``, ``droop_sensor_tt.lib``, ``droop_sensor_ff.lib``
+     - Sensor timing at each corner
+   * - ``droop_sensor.v``
+     - Sensor behavioural model, which needs the package in
+       ``tb/droop_sensor_env.sv``
+   * - ``droop_sensor.gds``
+     - Placeholder layout of the sensor
+   * - ``pin_order.txt``
+     - The pin order described above
 
-No make target writes the block's LEF, Liberty or SPEF yet, so these views must be
-written from the final database before the block is handed off.
+Note that ``make views`` does not write the layout. The merged GDS, with the
+standard-cell layouts and the sensor's placeholder, is ``build/csi_engine/6_final.gds``
+from ``make gds``, which ``make route`` includes. The scan chain order stays in
+``build/csi_engine/scan_chains.txt``.
 
-The SRAM views of the kit are characterised at the typical corner only. The block's
-Liberty and all timing and power figures that involve an SRAM are therefore
-estimates, made with a 10% derate on the SRAM arcs.
+Estimates
+=========
+
+The following figures are estimates, for the reasons given.
+
+* The kit's SRAM views are characterised at the typical corner only. Every path
+  through an SRAM carries a further 10% derate, and all SRAM timing and power figures,
+  the SRAM arcs of the block's slow and fast Liberty among them, are estimates.
+* One set of extraction rules serves every corner, so the three SPEF files hold the
+  same parasitics and the corners differ only in their cells. The views' SPEF comes
+  from the router's extraction and the sign-off figures from the sign-off extraction,
+  which sets the via resistances itself.
+* The bump pattern is assumed, not taken from a package. The IR figures hold only for
+  bumps laid as described under Power.
+* The sensor's LEF and Liberty views are hand-written, the IR analysis takes its power
+  as a stated 0.5 mW, and its GDS is a placeholder. Replace the placeholder with the
+  sensor's real layout, cell ``droop_sensor``, before you check the chip.
+* The kit has no SRAM layouts, so the SRAMs are empty cells with their macro names in
+  the GDS.
+* The power comes from a simulation without cell delays, so glitch power is left out.
+* The insertion figures leave out on-chip variation, as described under Clocks.
