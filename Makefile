@@ -311,6 +311,7 @@ signoff:
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/logs/signoff.log || failed=$$((failed + 1)); \
 	$(MAKE) sensor-timing || failed=$$((failed + 1)); \
 	$(MAKE) worst-paths || failed=$$((failed + 1)); \
+	$(MAKE) clock-insertion || failed=$$((failed + 1)); \
 	python3 scripts/sensor_ir.py build/signoff/$(TOP)/ir || failed=$$((failed + 1)); \
 	python3 scripts/scan_balance.py $(BUILD)/scan_chains.txt || failed=$$((failed + 1)); \
 	SIMULATOR="$(NETLIST_SIMULATOR)" python3 tests/scan/run_shift.py $(BUILD)/6_final.v $(BUILD)/scan_chains.txt \
