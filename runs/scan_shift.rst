@@ -3,7 +3,7 @@ Scan shift on the netlist
 =========================
 
 The 16 chains of the routed netlist of commit 2d5e5da hold 1,116 or 1,117 flops each (ratio
-1.001), with four lockup latches where chains pass from ``clk_ring`` to ``clk`` flops. The shift
+1.001), with two lockup latches where chains 9 and 10 pass from ``clk_ring`` to ``clk`` flops. The shift
 simulation (``make scan-shift``) holds ``scan_mode`` and ``scan_en`` at 1, runs both clocks in
 phase at 10 ns, shifts a pattern through every chain and checks each ``scan_out`` after the
 chain's length, with the chain's inversion::
