@@ -8,6 +8,9 @@ SYNTH_EFFORT := medium
 SYNTH_LEAK_PRICE := 0.04
 SYNTH_DONT_USE := DFFHQx4* DFFLQ* DHLx* DLLx* SDF* *xp33*
 
+# Ports of a Verilog model as JSON, elaborated, as the views check calls it with --top TOP -o FILE SOURCES
+VERILOG_PORTS = gatesyn ports --elaborate --threads $(THREADS)
+
 # Simulation of a layout netlist, as the scan shift test calls it with -f LIST --top TOP
 NETLIST_SIMULATOR = poppy sim -nospecify --threads $(THREADS)
 
