@@ -184,9 +184,13 @@ VIEW_STAMPS := $(VIEW_CORNERS:%=$(BUILD)/stamps/views_%)
 TIMING_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
 BLOCK_VIEWS := $(addprefix $(VIEWS)/$(TOP),.lef .v _func.sdc _shift.sdc)
 SENSOR_LIBS := views/droop_sensor_ss.lib views/droop_sensor_tt.lib views/droop_sensor_ff.lib
-SENSOR_VIEWS := $(addprefix $(VIEWS)/,droop_sensor.lef droop_sensor.v $(notdir $(SENSOR_LIBS)) droop_sensor.gds)
+SENSOR_VIEWS := $(addprefix $(VIEWS)/,droop_sensor.lef droop_sensor.v droop_sensor_env.sv $(notdir $(SENSOR_LIBS)) droop_sensor.gds)
 
-views: $(BLOCK_VIEWS) $(TIMING_VIEWS) $(SENSOR_VIEWS) $(VIEWS)/pin_order.txt
+views: $(VIEWS)/$(TOP).gds $(BLOCK_VIEWS) $(TIMING_VIEWS) $(SENSOR_VIEWS) $(VIEWS)/pin_order.txt
+
+$(VIEWS)/$(TOP).gds: $(GDS)
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(BUILD)/stamps/views: $(BUILD)/6_final.odb $(SDC) $(FLOW_SETTINGS) flow/scenes.tcl flow/views_abstract.tcl \
   $(MACRO_LEFS) $(SENSOR_LIBS) FORCE
@@ -215,6 +219,11 @@ $(VIEWS)/droop_sensor%: views/droop_sensor%
 $(VIEWS)/pin_order.txt: $(BUILD)/1_floorplan.odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/pin_order.txt $@
+
+# The sensor model reads its droop level from the bench's package, which goes with it
+$(VIEWS)/droop_sensor_env.sv: tb/droop_sensor_env.sv
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Equivalence of the routed netlist with the RTL, in functional mode. It is proved through the synthesized netlist,
 # because the scan chains' lockup latches leave the direct search without an answer.

@@ -53,6 +53,23 @@ read_sdc [copy_without_drivers $sdc_func $sdc_folder]
 set lib $views/${top}_$corner.lib
 write_timing_model -library_name ${top}_$corner $lib
 
+# Mark the model an estimate where its reader sees it, in the library's comment and in a header before it
+set estimate "Estimate: SRAM arcs from typical-corner models at every corner"
+set input [open $lib]
+set text [read $input]
+close $input
+if {![regsub {\n(\s*)comment : "[^"]*";} $text "\n\\1comment : \"$estimate\";" text]} {
+  regsub {(\nlibrary \([^)]*\) \{\n)} $text "\\1  comment : \"$estimate\";\n" text
+}
+set header [join [list \
+  "/* Estimate. The kit characterises its SRAM models at the typical corner only, so this $corner view" \
+  "   times the SRAMs with their typical arcs, which the block's SDC derates by 10%. Every port" \
+  "   arc through an SRAM is therefore an estimate. */"] \n]
+set at [string first "library (" $text]
+set output [open $lib w]
+puts -nonewline $output "[string range $text 0 $at-1]$header\n[string range $text $at end]"
+close $output
+
 # Report what was written
 foreach file [list $spef $lib] {
   puts [format "views: wrote %-40s %10d bytes" $file [file size $file]]
