@@ -42,7 +42,7 @@ SDC := constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
 FLOW_SETTINGS := flow/settings.tcl
 TIMED_STAGE := $(SDC) $(FLOW_SETTINGS) $(LAYOUT_HOOKS) flow/scenes.tcl flow/wire_rc.tcl
 
-.PHONY: all synth floorplan scan place cts grt droute final gds route picture clock-check views equiv scan-shift sensor-timing power-sources test early check \
+.PHONY: all synth floorplan scan place cts grt droute final gds route picture clock-check views views-check equiv scan-shift sensor-timing power-sources test early check \
   signoff clean FORCE
 all: route
 
@@ -225,6 +225,34 @@ $(VIEWS)/droop_sensor_env.sv: tb/droop_sensor_env.sv
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Read-back of the hand-off views, each in the tool that a chip team reads it with: the abstracts and the sensor's
+# Liberty in the router, the layouts in KLayout, the sensor model in synthesis, the netlist and parasitics in the
+# router's timer, and each corner's Liberty in a top of its own under the func SDC. Every step runs, and any failure
+# fails the target. VIEWS_CHECKED names another folder to read, such as a damaged copy.
+VIEWS_CHECKED ?= $(VIEWS)
+VIEWS_CHECK_DIR := $(VIEWS_CHECKED)_check
+views-check: views
+	rm -rf $(VIEWS_CHECK_DIR)
+	mkdir -p $(VIEWS_CHECK_DIR)
+	@export VIEWS_DIR=$(VIEWS_CHECKED) VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR); failed=0; \
+	$(LAYOUT) flow/views_check_abstract.tcl > $(VIEWS_CHECK_DIR)/abstract.log 2>&1 || failed=$$((failed + 1)); \
+	grep '^views check\|^Error' $(VIEWS_CHECK_DIR)/abstract.log || true; \
+	for view in $(TOP) droop_sensor; do \
+	  $(PYTHON_EXE) scripts/check_views_gds.py --gds $(VIEWS_CHECKED)/$$view.gds --pins $(VIEWS_CHECK_DIR)/$$view.pins \
+	    --lyt $(PLATFORM)/KLayout/asap7.lyt || failed=$$((failed + 1)); \
+	done; \
+	{ $(VERILOG_PORTS) --top droop_sensor -o $(VIEWS_CHECK_DIR)/droop_sensor.ports.json \
+	    $(VIEWS_CHECKED)/droop_sensor_env.sv $(VIEWS_CHECKED)/droop_sensor.v > $(VIEWS_CHECK_DIR)/model.log 2>&1 && \
+	  python3 scripts/check_views_ports.py --ports $(VIEWS_CHECK_DIR)/droop_sensor.ports.json \
+	    --pins $(VIEWS_CHECK_DIR)/droop_sensor.pins --module droop_sensor; } || { cat $(VIEWS_CHECK_DIR)/model.log; failed=$$((failed + 1)); }; \
+	$(LAYOUT) flow/views_check_netlist.tcl > $(VIEWS_CHECK_DIR)/netlist.log 2>&1 || failed=$$((failed + 1)); \
+	grep '^views check\|^Found\|^Error' $(VIEWS_CHECK_DIR)/netlist.log || true; \
+	$(foreach corner,$(VIEW_CORNERS),VIEWS_CORNER=$(corner) VIEWS_LIBS="$(VIEW_LIBS_$(corner))" \
+	  $(LAYOUT) flow/views_check_timing.tcl > $(VIEWS_CHECK_DIR)/timing_$(corner).log 2>&1 || failed=$$((failed + 1)); \
+	  grep '^views check\|^Error' $(VIEWS_CHECK_DIR)/timing_$(corner).log || true;) \
+	echo "views check: $$failed of 8 steps failed"; \
+	test $$failed -eq 0
+
 # Equivalence of the routed netlist with the RTL, in functional mode. It is proved through the synthesized netlist,
 # because the scan chains' lockup latches leave the direct search without an answer.
 EQUIVALENCE_ARGS := --libs $(SLOW_LIBS) --remove-port scan_out --hold scan_en=0
@@ -282,6 +310,7 @@ signoff:
 	$(MAKE) power-sources
 	failed=0; \
 	$(MAKE) views || failed=$$((failed + 1)); \
+	$(MAKE) views-check || failed=$$((failed + 1)); \
 	$(MAKE) equiv || failed=$$((failed + 1)); \
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/logs/signoff.log || failed=$$((failed + 1)); \
 	$(MAKE) sensor-timing || failed=$$((failed + 1)); \

@@ -38,6 +38,7 @@ step "clock tree" make cts clock-check
 step "routing" make route
 step "layout check" python3 scripts/check_layout.py $build/reports/6_final_checks.txt --pending signoff/pending
 step "IR feed points match the routed straps" bash -c "python3 scripts/power_sources.py $build/6_final.def $build/power_sources.toml && cmp $build/power_sources.toml signoff/csi_engine_power.toml"
+step "hand-off views and their read-back" make views-check
 step "equivalence of the routed netlist" make equiv
 step "scan shift of the routed netlist" make scan-shift
 step "alarm latency and four-state reset" tests/run_sims.sh
