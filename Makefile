@@ -283,7 +283,7 @@ sensor-timing: $(BUILD)/6_final.odb
 	  SENSOR_MODE=$$mode SENSOR_CORNER=$$corner SENSOR_LIBS="$$libs" SENSOR_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
 	  SENSOR_SPEF=$(SENSOR_SPEF_DIR)/$$corner.spef SENSOR_DEF=$(BUILD)/6_final.def \
 	  SENSOR_REPORT=$(BUILD)/reports/sensor_timing_$${mode}_$$corner.txt \
-	  openroad -threads $(THREADS) -no_init -no_splash -exit scripts/sensor_timing.tcl || exit 1; \
+	  $(LAYOUT) scripts/sensor_timing.tcl || exit 1; \
 	done; done
 
 # Feed points of the IR check under the package bumps, which follow the routed M9 straps
