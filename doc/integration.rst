@@ -90,58 +90,61 @@ each snapshot with the beat for port 0, subband 0.
 Hand-off views
 ==============
 
-The views are built from a clean checkout by the make targets below, and the
-sources in the repository are handed off as they are. The files named are under
-``build/csi_engine`` unless the path says otherwise.
+``make views`` builds every view from a clean checkout into ``build/csi_engine/views``, and
+``make views-check`` reads each one back as you would (``runs/views.rst``). Each corner's
+Liberty and SPEF are written in a session of their own, from an SDC without the port drivers,
+so that the drivers are not counted into the port arcs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 50 32
+   :widths: 22 50 28
 
    * - View
      - Contents
-     - Source
+     - File
    * - GDS
      - The routed block, merged with the standard-cell layouts and the sensor's
        placeholder layout. The kit has no SRAM layouts, so the SRAMs stay empty
        cells with their macro names.
-     - ``make gds`` (also built by ``make route``), ``6_final.gds``
+     - ``csi_engine.gds``
+   * - LEF
+     - The abstract with the outline, the pins and the obstructions of every layer in use.
+     - ``csi_engine.lef``
+   * - Liberty
+     - The port timing of the routed block at the slow, typical and fast corners, in
+       functional mode.
+     - ``csi_engine_slow.lib``, ``csi_engine_typical.lib``, ``csi_engine_fast.lib``
    * - Netlist
-     - The routed netlist with scan chains and clock tree, in Verilog.
-     - ``make final``, ``6_final.v``
-   * - DEF
-     - The routed block with its placement, wiring and pins.
-     - ``make final``, ``6_final.def``
+     - The routed netlist with scan chains and clock tree, without fill and tap cells.
+     - ``csi_engine.v``
+   * - SPEF
+     - Parasitics of the routed block for each corner.
+     - ``csi_engine_slow.spef``, ``csi_engine_typical.spef``, ``csi_engine_fast.spef``
    * - SDC
-     - The block's constraints for func and for shift, with the port budgets.
-     - ``constraints/func.sdc``, ``constraints/shift.sdc`` and
-       ``constraints/interfaces.sdc``
+     - The block's constraints for func and for shift, with the port budgets taken from
+       the registers of the routed clock tree.
+     - ``csi_engine_func.sdc``, ``csi_engine_shift.sdc``
    * - Sensor views
-     - LEF, Liberty for each corner and Verilog model of ``droop_sensor``, with its
-       interface timing. The LEF leaves a narrow strip open on M2 to M4 along the
-       west edge for access to the signal pins.
-     - ``views/droop_sensor.*``
-   * - Sensor layout
-     - Placeholder layout of ``droop_sensor``.
-     - ``make views``, ``build/views/droop_sensor.gds``
+     - LEF, Liberty for each corner, Verilog model with the package that sets its droop
+       level, and placeholder layout of ``droop_sensor``. The LEF leaves a narrow strip open
+       on M2 to M4 along the west edge for access to the signal pins.
+     - ``droop_sensor.*``, ``droop_sensor_env.sv``
    * - Pin order
      - The pins of each edge in order, with their positions and layers.
-     - ``make floorplan``, ``pin_order.txt``
-   * - LEF
-     - The abstract with the outline, the pins and the obstructions of the routing
-       and supply layers.
-     - Not produced yet
-   * - Liberty
-     - One view for each sign-off corner (slow and fast), with the port timing of
-       the routed block.
-     - Not produced yet
-   * - SPEF
-     - Parasitics of the routed block.
-     - Not produced yet
-
-No make target writes the block's LEF, Liberty or SPEF yet, so these views must be
-written from the final database before the block is handed off.
+     - ``pin_order.txt``
+   * - DEF
+     - The routed block with its placement, wiring and pins, outside the views folder.
+     - ``build/csi_engine/6_final.def``
 
 The SRAM views of the kit are characterised at the typical corner only. The block's
 Liberty and all timing and power figures that involve an SRAM are therefore
-estimates, made with a 10% derate on the SRAM arcs.
+estimates, made with a 10% derate on the SRAM arcs. Each Liberty says so in its
+``comment`` attribute and in a header.
+
+The Liberty's port arcs include the block's clock insertion, which its
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give. The port budgets of the
+SDC count from the mean clock arrival at the block's registers, so a top that times the
+block from its Liberty must clock the neighbouring registers with that insertion, as
+described under Clocks. The written SDC names a register clock pin of the netlist as the
+reference of each budget, so it serves the netlist with its SPEF. With the Liberty, read
+``constraints/func.sdc`` instead, as ``make views-check`` does.
