@@ -104,8 +104,9 @@ judge {![llength $unexplained]} "check_setup finds nothing unconstrained, uncloc
   ([llength $unexplained] items: [lrange $unexplained 0 4])"
 if {[llength $bounded]} { puts "views check: bounded by set_max_delay alone: [lsort -unique $bounded]" }
 
-# Find the worst slack and the extreme figure of each kind at the block's inputs and the top's outputs. The port
-# delays count from the clock at the block's pins, while the block's own budgets count from its mean register arrival.
+# Find the worst slack and the extreme figure of each kind at the block's inputs and the top's outputs. The figures
+# leave out the paths that only a set_max_delay bounds. The port delays count from the clock at the block's pins,
+# while the block's own budgets count from its mean register arrival.
 set inputs [get_pins -of_objects [get_cells u_block] -filter "direction == input"]
 set outputs [all_outputs]
 set report $tables/views_top_$corner.rpt
@@ -124,10 +125,12 @@ foreach {kind delay to label extreme} [list \
     set slack [sta::time_sta_ui [$path slack]]
     set figure [sta::time_sta_ui [expr {[string match input_* $kind] ? [$path margin] : [$path data_arrival_time]}]]
     set pin [get_full_name [$path pin]]
-    if {![dict exists $worst $clock]} { dict set worst $clock [list $slack $pin $figure $pin] }
+    if {![dict exists $worst $clock]} { dict set worst $clock [list $slack $pin "" ""] }
     lassign [dict get $worst $clock] worst_slack worst_pin figure_value figure_pin
     if {$slack < $worst_slack} { lassign [list $slack $pin] worst_slack worst_pin }
-    if {[::tcl::mathfunc::$extreme $figure $figure_value] != $figure_value} { lassign [list $figure $pin] figure_value figure_pin }
+    if {![$path is_path_delay] && ($figure_value eq "" || [::tcl::mathfunc::$extreme $figure $figure_value] != $figure_value)} {
+      lassign [list $figure $pin] figure_value figure_pin
+    }
     dict set worst $clock [list $worst_slack $worst_pin $figure_value $figure_pin]
   }
   dict for {clock values} $worst {
