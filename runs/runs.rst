@@ -95,3 +95,5 @@ Records
   reset through, and the power grid and feed points.
 * ``scan_shift.rst``: the shift simulation on the routed netlist, and its failure on a broken
   chain.
+* ``views.rst``: the hand-off views, their read-back and its failure on a damaged LEF, and the
+  sensor timing in the router's timer.
