@@ -413,18 +413,24 @@ timed there.
 Hand-off views
 ==============
 
-Build the views from a clean checkout with ``make route views THREADS=4``. The release
-run is ``make signoff``, which rebuilds the block, writes the views and runs the
-sign-off.
-``make clock-insertion`` then times the clock trees on that run's parasitics and stops
-if the run did not read the current layout. ``make views`` writes the following files
-into ``build/csi_engine/views``:
+Build the views from a clean checkout with ``make route views THREADS=4``, and read
+each one back with ``make views-check`` (``runs/views.rst``). The release run is
+``make signoff``, which rebuilds the block, writes and reads back the views and runs
+the sign-off. ``make clock-insertion`` then times the clock trees on that run's
+parasitics and stops if the run did not read the current layout. Each corner's
+Liberty and SPEF are written in a session of their own, from an SDC without the port
+drivers, so that the drivers are not counted into the port arcs. ``make views``
+writes the following files into ``build/csi_engine/views``:
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
+   * - ``csi_engine.gds``
+     - The routed block, merged with the standard-cell layouts and the sensor's
+       placeholder. The kit has no SRAM layouts, so the SRAMs stay empty cells with
+       their macro names.
    * - ``csi_engine.lef``
      - Abstract with the outline, the signal pins, the ``VDD`` and ``VSS`` straps on
        M9 and obstructions of M1 to M9 over the whole outline
@@ -446,17 +452,22 @@ into ``build/csi_engine/views``:
    * - ``droop_sensor_ss.lib``, ``droop_sensor_tt.lib``, ``droop_sensor_ff.lib``
      - Sensor timing at each corner
    * - ``droop_sensor.v``
-     - Sensor behavioural model, which needs the package in
-       ``tb/droop_sensor_env.sv``
+     - Sensor behavioural model
+   * - ``droop_sensor_env.sv``
+     - The package that sets the sensor model's droop level, which the model needs
    * - ``droop_sensor.gds``
      - Placeholder layout of the sensor
    * - ``pin_order.txt``
      - The pin order described above
 
-Note that ``make views`` does not write the layout. The merged GDS, with the
-standard-cell layouts and the sensor's placeholder, is ``build/csi_engine/6_final.gds``
-from ``make gds``, which ``make route`` includes. The scan chain order stays in
-``build/csi_engine/scan_chains.txt``.
+The Liberty's port arcs include the block's clock insertion, which its
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give. The port budgets of the
+SDC count from the mean clock arrival at the block's registers, so a top that times the
+block from its Liberty must clock the neighbouring registers with that insertion, as
+described under Clocks. The written SDC names a register clock pin of the netlist as the
+reference of each budget, so it serves the netlist with its SPEF. With the Liberty, read
+``constraints/func.sdc`` instead, as ``make views-check`` does. There is no Liberty for
+shift mode. The scan chain order stays in ``build/csi_engine/scan_chains.txt``.
 
 Estimates
 =========
@@ -465,7 +476,8 @@ The following figures are estimates, for the reasons given.
 
 * The kit's SRAM views are characterised at the typical corner only. Every path
   through an SRAM carries a further 10% derate, and all SRAM timing and power figures,
-  the SRAM arcs of the block's slow and fast Liberty among them, are estimates.
+  the SRAM arcs of the block's slow and fast Liberty among them, are estimates. Each of the block's Liberty files says so in its
+  ``comment`` attribute and in its header.
 * One set of extraction rules serves every corner, so the three SPEF files hold the
   same parasitics and the corners differ only in their cells. The views' SPEF comes
   from the router's extraction and the sign-off figures from the sign-off extraction,
