@@ -47,6 +47,7 @@ OP_EXPECTS = 0x1B
 OP_CHECK_BURST = 0x1C
 OP_WAIT_AFTER_WORD = 0x1D
 OP_CHECK_FIRST = 0x1E
+OP_ALIGN = 0x1F
 
 # Beat and descriptor flags
 MEASURE = 1 << 8
@@ -177,6 +178,9 @@ class Case:
 
     def check_first(self, first, count):
         self.op(OP_CHECK_FIRST, first, count)
+
+    def align(self, period):
+        self.op(OP_ALIGN, period)
 
     def wait_ready(self, timeout=400):
         self.op(OP_WAIT_READY, 0, timeout)
@@ -1251,6 +1255,23 @@ def case_deadline(seed):
         case.send_descs([rep.trigger()] + rep.job_words(), wait=True)
         case.expect_report(rep)
     case.wait_reports()
+
+    # Finish one report in the cycle in which the drop check drops another
+    case.note("meet drop")
+    case.ring_write(model.SYMBOL_LEN, 64)
+    for finished, dropped in ((1, 6), (6, 1)):
+        for delay in range(32, 72):
+            case.wait_after_word(80)
+            case.align(8)
+            case.strobe(0x0600)
+            case.send_descs([model.make_trigger(dropped, 0x0601, 1, {1: 1})], wait=True)
+            case.wait_cycles(delay)
+            quick = Report(finished, 32, 16, None, None, {}, 0x0640, 1)
+            case.send_descs([quick.trigger()], wait=True)
+            case.expect_report(quick)
+            case.expect_omitted(dropped, 0x0601, model.REASON_LATE)
+            case.wait_reports(400)
+        poll_status(case, model.STATUS0, occupancy=0)
 
     # Check the counters over the whole case
     omitted = sum((expected >> 123) & 1 for expected in case.expects)

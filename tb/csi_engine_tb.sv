@@ -42,6 +42,7 @@ module csi_engine_tb;
   localparam logic [7:0] OP_CHECK_BURST = 8'h1C;
   localparam logic [7:0] OP_WAIT_AFTER_WORD = 8'h1D;
   localparam logic [7:0] OP_CHECK_FIRST = 8'h1E;
+  localparam logic [7:0] OP_ALIGN = 8'h1F;
 
   // Ring register map
   localparam logic [5:0] RING_NODE = 6'h01;
@@ -934,6 +935,18 @@ module csi_engine_tb;
     $display("cycle %0d: %0d cycles after the last report word", cycle, cycles);
   endtask
 
+  // Wait for a cycle count that is a multiple of the period
+  task automatic align_cycles(input int period);
+    if (period <= 0) begin
+      fail($sformatf("alignment to a period of %0d cycles", period));
+      return;
+    end
+    do begin
+      @(posedge clk);
+      #0.01;
+    end while (cycle % period != 0);
+  endtask
+
   task automatic run_step(input logic [127:0] entry, output bit finished);
     logic [7:0]  op;
     logic [23:0] a;
@@ -1054,6 +1067,7 @@ module csi_engine_tb;
       OP_CHECK_BURST: check_burst(int'(a));
       OP_WAIT_AFTER_WORD: wait_after_word(int'(a));
       OP_CHECK_FIRST: check_first(int'(a), int'(b));
+      OP_ALIGN: align_cycles(int'(a));
       default: fail($sformatf("unknown script operation %02h", op));
     endcase
   endtask
