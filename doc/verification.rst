@@ -53,7 +53,10 @@ Testbench runs
        the symbol count, a drop at the due symbol, the projection's limit exactly met and
        exceeded, a drop while jobs run followed by reuse of the slot 160 cycles after word 1,
        every slot dropped with work queued, EDF order whatever the slot index, and a codebook
-       load waiting on a busy half.
+       load waiting on a busy half. Then, for two pairs of slots, a report that completes at
+       once is triggered one cycle later in each of 40 steps across the other report's drop.
+       In each sweep one completion meets the drop in the same cycle, and one trigger waits
+       behind the drop.
    * - ``test=ring``
      - Every register written and read, unmapped and read-only addresses, other nodes and
        operations, the sensor margin, the counters saturating and wrapping, and reports held
@@ -92,9 +95,28 @@ netlist of the layout.
 Mutants and coverage
 ====================
 
-The sign-off mutants check draws 30 mutants over all modules and 20 in control logic. With the
-default draw the bench catches 26 of 30 and 19 of 20, and with ``--seed 2`` 27 of 30 and 18 of 20.
-The lines and branches covered are 99.6% and 99.5%.
+The sign-off mutants check draws 30 mutants over all modules and 20 in control logic. A mutant
+that only changes a RAM's idle pins, reads that no output uses, or scan mode is set aside and
+drawn again. These figures come from the mutants check (signoff 1.6d) on commit 9620b99:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Run
+     - All modules
+     - Control logic
+   * - Mutants check, default draw
+     - 27 of 30
+     - 19 of 20
+   * - Mutants check, seed 2 (``--seed 2``)
+     - 28 of 30
+     - 18 of 20
+
+The coverage check on the same commit reaches 99.7% of the lines (1,767 of 1,772) and 99.7% of
+the branches (785 of 787). The two branches left are the accumulator clear in ``mx_engine`` for
+a window that starts without a read, which no window does, and the clear of the port register
+in ``snap_ingest`` while ``ce_ready`` is low.
 
 Each survivor was examined. None of these can change what the ports show, for the reason given:
 
@@ -108,30 +130,33 @@ Each survivor was examined. None of these can change what the ports show, for th
      - Its reset needs both reset pins low, and the core clears the acknowledge at its next
        edge. The stage resamples at every ring edge while its output is still held in reset,
        so it holds the value a reset flop would by the time the output samples it.
-   * - ``scan_mode`` inverted in the core-side power-up reset synchronizer
-     - In functional mode this only releases the status handshake two core edges earlier,
-       and the handshake also waits for the core reset. In scan mode it only delays a status
-       refresh, which the status registers may lag.
-   * - Reset lost on an engine's span counter
+   * - Reset lost on the scheduler's issue run counter of an engine
      - The engine's started flag is reset, and the first issue after a reset reloads the
        counter, so its old value never reaches ENGINE_SPAN.
-   * - Bit 2 inverted in the drain counter's increment
+   * - Bit 2 of the drain counter inverted at the input of its increment
      - The mutated count only reorders values within each block of eight. It still reaches
        64 at exactly the 64th step, and it is compared only with 64.
    * - Reset lost on ``magnitude_valid`` in an engine's power stage
      - A core reset spans at least two core edges, and the first clears the count that the
-       flag depends on. Only the clock gate's enable differs, for about four cycles.
-   * - (seed 2) The reduction's best-candidate bypass
-     - It acts only when two candidates of one report and rank complete on consecutive
-       cycles. With three engines the engines' windows are at least 10 cycles apart.
-   * - (seed 2) Two lines of an engine's issue tracking
-     - The branch is never reached, because the first issue always comes with a read.
+       flag follows, so the flag is 0 from the second edge on. The stages behind it are reset
+       at both edges, so the stale flag reaches nothing.
+   * - (seed 2) Bit 9 of the best sum that the reduction forwards between completions
+     - The forwarded sum is used only when two candidates of one report and rank complete on
+       consecutive cycles. With three engines the engines' windows end at least 10 cycles
+       apart, so no two metrics reach the reduction that close together.
+   * - (seed 2) An engine's accumulator clear for a window that starts without a read, never
+       taken
+     - The branch is never reached, because the first column of every window is read. Port 0
+       is below every report's port count.
    * - (seed 2) The reduction's clock gate enable without the reset term
-     - The flops that a closed gate would miss during reset are rewritten or cleared at the
-       next report start.
-   * - (seed 2) A completion and another report's drop in the same cycle
-     - Reachable in principle, but no port sequence times it deterministically. This is a
-       gap in the bench.
+     - The gate is closed during a reset only when no metric, start, pick or complete report
+       is in flight. The flops it then leaves as they were (started flags, candidate counts,
+       written flags and completion counts) are read for a report only after its next start,
+       which rewrites or clears them.
+   * - (seed 2) Reset lost on entry 5 of the scheduler's output order queue
+     - The queue's pointers are reset to the same value and every entry is written before it
+       is read, so the old value never leaves the queue. The same-cycle completion and drop,
+       which writes two entries at once, is checked in ``test=deadline``.
 
 Not covered
 ===========
