@@ -322,7 +322,7 @@ worst-paths: $(BUILD)/6_final.odb
 	  PATHS_ODB=$(BUILD)/6_final.odb PATHS_REPORT=$(BUILD)/reports/crossing_paths.txt \
 	  $(LAYOUT) scripts/worst_paths.tcl
 	python3 scripts/worst_paths.py build/signoff/$(TOP) $(BUILD)/reports/crossing_paths.txt \
-	  $(BUILD)/reports/worst_paths.txt
+	  $(BUILD)/reports/worst_paths.txt --label "of commit $$(git rev-parse --short HEAD)"
 
 # Every test of the project, as CI runs it
 test:
