@@ -8,7 +8,7 @@ specification's clock uncertainty. Area is the standard-cell area of the placed 
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 14 12 10 9 9 9 9 9 11
+   :widths: 7 12 11 9 9 8 9 9 8 9 9
 
    * - Run
      - Commit
@@ -20,6 +20,7 @@ specification's clock uncertainty. Area is the standard-cell area of the placed 
      - Overflow
      - DRC
      - Placed cells
+     - Cell area (um2)
    * - P1
      - 05f86a7
      - placement
@@ -30,6 +31,7 @@ specification's clock uncertainty. Area is the standard-cell area of the placed 
      - not routed
      - not routed
      - 88,628
+     - not recorded
    * - P2
      - 05f86a7
      - placement
@@ -40,6 +42,7 @@ specification's clock uncertainty. Area is the standard-cell area of the placed 
      - not routed
      - not routed
      - 78,801
+     - not recorded
    * - P3
      - 0503ab0
      - placement
@@ -50,6 +53,7 @@ specification's clock uncertainty. Area is the standard-cell area of the placed 
      - not routed
      - not routed
      - 78,666
+     - not recorded
    * - S1
      - edd079d
      - sign-off
@@ -60,6 +64,7 @@ specification's clock uncertainty. Area is the standard-cell area of the placed 
      - none
      - 0
      - 85,035
+     - not recorded
    * - S2
      - ba101a0
      - sign-off
@@ -70,6 +75,7 @@ specification's clock uncertainty. Area is the standard-cell area of the placed 
      - none
      - 0
      - 85,035
+     - not recorded
    * - S3
      - 2d5e5da
      - sign-off
@@ -80,12 +86,27 @@ specification's clock uncertainty. Area is the standard-cell area of the placed 
      - none
      - 0
      - 84,713
+     - 12,196.2
+   * - S4
+     - b39d225
+     - sign-off
+     - 3
+     - +17.3
+     - 0
+     - +12.0 ps
+     - none
+     - 0
+     - 84,713
+     - 12,196.2
 
 P1 and P2 ran on 05f86a7 with the configuration ring's RTL as it stood before its commit
 (48f4944), which changed it only in the register write of the report shapes. P3 likewise ran
 before that commit. From S1 on, WNS and hold are the sign-off command's own figures over
-both modes and all three corners, overflow is the
-global router's, and DRC counts the router's markers and the deck's violations.
+both modes and all three corners, overflow counts the gcell edges that the global router
+leaves short of tracks, and DRC counts the router's markers and the deck's violations. S3 and S4
+ended global routing with 24 edges over the router's derated capacity, each with free tracks.
+Cell area is the sign-off command's standard-cell area of the routed block, and placed cells its
+count of the routed block's instances from S1 on.
 
 Records
 =======
@@ -95,5 +116,7 @@ Records
   reset through, and the power grid and feed points.
 * ``scan_shift.rst``: the shift simulation on the routed netlist, and its failure on a broken
   chain.
+* ``worst_paths.rst``: the worst setup, hold and crossing paths of S4 and what limits each.
+* ``alarm_latency.rst``: the alarm latency simulation and its failure on an extra alarm stage.
 * ``views.rst``: the hand-off views, their read-back and its failure on a damaged LEF, and the
   sensor timing in the router's timer.
