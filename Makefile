@@ -356,6 +356,7 @@ signoff:
 	  --build $(BUILD)/scan_shift || failed=$$((failed + 1)); \
 	cat $(BUILD)/reports/6_final_clock.txt; \
 	python3 scripts/check_floorplan.py $(BUILD)/3_place.def || failed=$$((failed + 1)); \
+	python3 scripts/check_floorplan.py $(BUILD)/6_final.def || failed=$$((failed + 1)); \
 	tests/run_sims.sh || failed=$$((failed + 1)); \
 	echo "signoff target: $$failed check(s) failed"; \
 	test $$failed -eq 0

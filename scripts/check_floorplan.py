@@ -10,6 +10,7 @@ SETTINGS = "flow/settings.tcl"
 ASPECT_TOLERANCE = 0.01
 UTILIZATION_TOLERANCE = 4.0
 SLVT_LIMIT_PCT = 28.0
+FILLER_PREFIX = "FILLER"
 M4_PITCH = 0.048
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
@@ -181,7 +182,9 @@ def main():
     core = (min(b[0] for b in row_boxes), min(b[1] for b in row_boxes),
             max(b[2] for b in row_boxes), max(b[3] for b in row_boxes))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    used = sum(sizes[master][0] * sizes[master][1] for master, _ in components.values())
+    # Count every instance but the filler cells that the final stage adds
+    used = sum(sizes[master][0] * sizes[master][1] for master, _ in components.values()
+               if not master.startswith(FILLER_PREFIX))
     utilization = 100.0 * used / core_area
     target = 100.0 * float(settings["target_utilization"])
     checker.report("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,

@@ -36,6 +36,7 @@ step "floorplan check" python3 scripts/check_floorplan.py $build/3_place.def
 step "scan balance" python3 scripts/scan_balance.py $build/scan_chains.txt
 step "clock tree" make cts clock-check
 step "routing" make route
+step "routed floorplan check" python3 scripts/check_floorplan.py $build/6_final.def
 step "layout check" python3 scripts/check_layout.py $build/reports/6_final_checks.txt --pending signoff/pending
 step "IR feed points match the routed straps" bash -c "python3 scripts/power_sources.py $build/6_final.def $build/power_sources.toml && cmp $build/power_sources.toml signoff/csi_engine_power.toml"
 step "hand-off views and their read-back" make views-check
