@@ -2,7 +2,7 @@
 Worst paths after sign-off
 ==========================
 
-``make worst-paths`` takes these paths from the whole sign-off of run S4 (commit b39d225,
+``make worst-paths`` takes these paths from the whole sign-off of run S5 (commit f1e513f,
 ``make signoff`` from a clean clone). The setup and hold paths are copied from the sign-off
 reports, and the crossing paths come from the layout tool's timer on the same run's parasitics
 and effective constraints, because the sign-off report keeps only the five worst max-delay paths.
