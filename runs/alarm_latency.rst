@@ -4,8 +4,8 @@ Alarm latency on RTL
 
 The specification requires that an alarm stops new reads at every engine at most three core
 edges after the sensor edge. ``tests/run_sims.sh`` checks this in the four-state simulator on
-the RTL. The figures below are from commit 9284722, and ``make signoff`` of run S5 (commit
-f1e513f) printed the same 37 lines. It runs the bench's ``test=alarm`` case at the signed-off period
+the RTL. The figures below are from commit 9284722, and ``make signoff`` of runs S5 (commit
+f1e513f) and S6, the release run (commit 25972d3), printed the same 37 lines. It runs the bench's ``test=alarm`` case at the signed-off period
 (0.833 ns) and watches the sensor macro's ``alarm`` output and the engines' read strobes
 inside it. From each rising alarm it counts core edges until the last read issues, and it
 measures only alarms that meet reads in flight and last long enough to see the stop. The run

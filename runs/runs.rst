@@ -109,12 +109,23 @@ specification's clock uncertainty. Area is the standard-cell area of the placed 
      - 0
      - 84,713
      - 12,196.2
+   * - S6
+     - 25972d3
+     - sign-off, release
+     - 3
+     - +17.3
+     - 0
+     - +12.0 ps
+     - none
+     - 0
+     - 84,713
+     - 12,196.2
 
 P1 and P2 ran on 05f86a7 with the configuration ring's RTL as it stood before its commit
 (48f4944), which changed it only in the register write of the report shapes. P3 likewise ran
 before that commit. From S1 on, WNS and hold are the sign-off command's own figures over
 both modes and all three corners, overflow counts the gcell edges that the global router
-leaves short of tracks, and DRC counts the router's markers and the deck's violations. S3 to S5
+leaves short of tracks, and DRC counts the router's markers and the deck's violations. S3 to S6
 ended global routing with 24 edges over the router's derated capacity, each with free tracks.
 Cell area is the sign-off command's standard-cell area of the routed block, and placed cells its
 count of the routed block's instances from S1 on.
@@ -128,7 +139,8 @@ Records
 * ``scan_shift.rst``: the shift simulation on the routed netlist, and its failure on a broken
   chain.
 * ``closing.rst``: S4 and S5, the sign-off of the frozen outline and what changed since S3.
-* ``worst_paths.rst``: the worst setup, hold and crossing paths of S5 and what limits each.
+* ``worst_paths.rst``: the worst setup, hold and crossing paths of S6 and what limits each.
 * ``alarm_latency.rst``: the alarm latency simulation and its failure on an extra alarm stage.
 * ``views.rst``: the hand-off views, their read-back and its failure on a damaged LEF, and the
   sensor timing in the router's timer.
+* ``release.rst``: S6, the release run of release 1.0, with the release bars.

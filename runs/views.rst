@@ -2,14 +2,10 @@
 Hand-off views and read-back
 ===============================
 
-The views were built and read back from commit 61ec4ae on branch ``views``, with::
-
-    make views views-check THREADS=4
-
-The settings changed since the earlier build only in a comment and in ``die_size``, which now
-holds the outline that was derived before, so make reran every stage from the floorplan. The
-routed DEF and database came out byte for byte equal to those of the earlier build, and the
-views were then written again from them.
+The views of the release run, S6, were written and read back by ``make signoff`` from a clean
+clone of commit 25972d3, which runs ``make views`` and ``make views-check`` after routing. The
+routed DEF is byte for byte that of S3 to S5 (sha256 592ff5fb...). The figures below are that
+run's; they equal those of the earlier build of the views on the same layout.
 
 Views
 =====
@@ -148,8 +144,10 @@ with the SDC's drivers and 4 fF loads:
 
 The fast view has its own clock to output (187.9 ps earliest against 322.0 ps at slow), so the
 corners did not mix. The hold and clock-to-output figures hold the block's clock insertion,
-which was 258.2 ps on average at SS and 166.4 ps at FF for ``clk``
-(``build/csi_engine/reports/6_final_clock.txt``). Because the top clocks the port delays at the
+which in S6 was 239.3 ps on average at SS and 155.2 ps at FF for ``clk`` on the layout tool's
+parasitics (``build/csi_engine/reports/6_final_clock.txt``), and 236.7 and 157.0 ps on the
+sign-off parasitics (``runs/clock_report.txt``). An earlier version of this record gave 258.2
+and 166.4 ps here, figures that the S6 report does not show. Because the top clocks the port delays at the
 block's pins, its worst input hold slack was -156.6 ps at slow and -112.0 ps at fast, and its
 worst output setup slack on ``clk`` was -129.8 ps at slow. A top that clocks the neighbouring
 registers with the block's insertion, as the integration notes require, gains that insertion on

@@ -2,8 +2,9 @@
 Worst paths after sign-off
 ==========================
 
-``make worst-paths`` takes these paths from the whole sign-off of run S5 (commit f1e513f,
-``make signoff`` from a clean clone). The setup and hold paths are copied from the sign-off
+``make worst-paths`` takes these paths from the whole sign-off of run S6, the release run (commit
+25972d3, ``make signoff`` from a clean clone). Run S5 (commit f1e513f) gave the same paths and
+figures on the same layout. The setup and hold paths are copied from the sign-off
 reports, and the crossing paths come from the layout tool's timer on the same run's parasitics
 and effective constraints, because the sign-off report keeps only the five worst max-delay paths.
 The full paths are in ``runs/worst_paths.txt``.
