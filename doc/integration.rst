@@ -12,8 +12,8 @@ cross the block. The ports, word formats and registers are given in the Batura-C
 interface document, and the design in the Batura-CSI specification.
 
 All coordinates below are in the block's own frame, with the origin at its south-west
-corner and the block in R0. A figure marked S5 comes from the whole sign-off of commit
-f1e513f (run S5), and the clock figures from ``make clock-insertion`` on the layout and
+corner and the block in R0. A figure marked S6 comes from the whole sign-off of commit
+25972d3 (run S6, the release run), and the clock figures from ``make clock-insertion`` on the layout and
 the sign-off parasitics of that run (``runs/clock_report.txt``).
 
 Clocks
@@ -30,7 +30,7 @@ from the tester at 100 MHz, in phase at the block's pins.
      - Edge of the block
      - Position (um)
      - Layer
-     - Pin capacitance, SS to FF (fF, S5 views)
+     - Pin capacitance, SS to FF (fF, S6 views)
    * - ``clk``
      - North, at the centre
      - x = 117.708
@@ -50,7 +50,7 @@ the block's symmetric 5% derate is the delay without derates. The slow corner (S
 0.63 V and 100 C, and the fast corner (FF) 0.77 V and 0 C. A BUFx2_ASAP7_75t_R drives
 each clock pin, as for every input.
 
-.. list-table:: Insertion delay in ps (make clock-insertion, S5)
+.. list-table:: Insertion delay in ps (make clock-insertion, S6)
    :header-rows: 1
 
    * - Clock
@@ -93,7 +93,7 @@ The figures are the same in func and shift. The latest ``clk`` sink is an SRAM c
 pin of engine 2 and the earliest a flop of the report formatter. With the late derate
 the largest ``clk`` insertion is 276.5 ps at SS and the skew 35.3 ps, against the
 block's limits of 380 ps and 60 ps. The mean over the flops is the reference of the
-port budgets (see below), and it agrees within 0.1 ps with the clock arrival that S5
+port budgets (see below), and it agrees within 0.1 ps with the clock arrival that S6
 measured (236.7 ps and 157.0 ps for ``clk``, 247.7 ps and 165.1 ps for ``clk_ring``,
 and 184.6 ps and 193.0 ps at the typical corner).
 
@@ -115,7 +115,7 @@ the flops given above. The hand-off SDC names a register near that mean as the
 reference pin of every port delay (``u_snap_store.g_bank[8].queue_row[2][3]$_DFFE_PP_/CLK``
 for ``clk`` and ``u_cfg_ring.config_hold[82]$_DFFE_PP_/CLK`` for ``clk_ring``). The
 clock pins of the port registers lie within 15.5 ps of the mean at every corner in
-func (S5).
+func (S6).
 
 An input must arrive at the pin no later than the budget after the reference edge, and
 must not change before that edge. For an output, your side has the budget from the pin
@@ -291,7 +291,7 @@ with its instance, clock and parity.
 
 Shift with ``scan_mode`` and ``scan_en`` at 1 and both clocks at 100 MHz in phase. The
 sensor is disabled while ``scan_mode`` is 1. The shift simulation of the routed netlist
-passes through every chain, and shift hold closes with 12.0 ps to spare at FF (S5,
+passes through every chain, and shift hold closes with 12.0 ps to spare at FF (S6,
 ``runs/scan_shift.rst``).
 
 Power
@@ -353,7 +353,7 @@ and along each row a bump every 21.6 um from x = 10.8 um, alternately ``VDD`` an
 its bumps, 75 points on ``VDD`` and 60 on ``VSS`` (``scripts/power_sources.py``,
 ``signoff/csi_engine_power.toml``). With these feeds and 146.9 mW (the workload run,
 func, typical corner) the drop is 1.77% (12.4 mV) on ``VDD`` at the job SRAM and 1.72%
-(12.0 mV) on ``VSS`` at the report-state SRAM, against a limit of 2% (S5). The limit
+(12.0 mV) on ``VSS`` at the report-state SRAM, against a limit of 2% (S6). The limit
 counts from the M9 pins inward, so the drop of your grid up to the pins comes on top.
 If your bumps lie differently, the drop must be checked again with your feed points.
 
@@ -376,7 +376,7 @@ are valid 150 ps (slow), 120 ps (typical) and 90 ps (fast) after the clock pin. 
 shift ``en`` is held at 0 through ``scan_mode``, so only 12 of its 13 input pins are
 timed there.
 
-.. list-table:: Sensor interface slack in ps (S5, runs/sensor_timing.txt)
+.. list-table:: Sensor interface slack in ps (S6, runs/sensor_timing.txt)
    :header-rows: 1
 
    * - Mode

@@ -98,7 +98,7 @@ Mutants and coverage
 The sign-off mutants check draws 30 mutants over all modules and 20 in control logic. A mutant
 that only changes a RAM's idle pins, reads that no output uses, or scan mode is set aside and
 drawn again. These figures come from the mutants check (signoff 1.6d) on commit 9620b99, and the
-whole sign-off of run S5 (commit f1e513f) gave the same for the default draw:
+whole sign-offs of runs S5 (commit f1e513f) and S6 (commit 25972d3, the release run) gave the same for the default draw:
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,109 @@
+==========================
+Batura-CSI release notes
+==========================
+
+Release 1.0
+===========
+
+Release 1.0 is commit 25972d3 (tag ``v1.0``). The RTL and the outline are those frozen after
+run S3, and the commit builds the signed-off block. Later commits change only the run records
+and the documents.
+
+The release run, S6, ran ``make signoff SIGNOFF_ARGS=--release`` from a clean clone
+of 25972d3. That target rebuilds the block from the RTL, writes and reads back every hand-off
+view, runs the whole sign-off with the release bars and then every project check. It ended in:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS csi_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff target: 0 check(s) failed
+
+``runs/release.rst`` records the run, and ``runs/signoff_final.txt`` holds the command's summary.
+
+Contents
+========
+
+* The RTL of ``csi_engine`` (``rtl/``), its constraints for the func and shift modes
+  (``constraints/``), and the flow that takes them to a routed, filled GDS (``flow/``,
+  ``Makefile``).
+* The hand-off views, which ``make views`` writes into ``build/csi_engine/views``: the merged
+  GDS, the abstract LEF, a Liberty for the slow, typical and fast corners, the routed netlist,
+  the SPEF of each corner, the SDC of each mode, the droop sensor's LEF, Liberty for each
+  corner, Verilog model and placeholder GDS, and the pin order. ``make views-check`` reads each
+  view back (``runs/views.rst``).
+* The integration notes for the chip team (``doc/integration.rst``): clock entry and insertion,
+  port budgets, pin order, resets, scan chains, supply and grid, the droop sensor, the views and
+  the estimates.
+* The testbench with its reference model, the scan shift, reset and alarm latency simulations,
+  and the project's checks of the floorplan, clock insertion, sensor timing and IR, and scan
+  balance.
+
+Figures of run S6
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - S6
+   * - Setup slack, both modes, all corners
+     - +17.3 ps (func, SS); TNS 0
+   * - Hold slack
+     - +12.0 ps (FF)
+   * - Die area and utilization
+     - 46,278.1 um2 (235.440 x 196.560 um); 61.1% placed, 62.1% routed
+   * - Cells
+     - 74,472 synthesized; 79,616 placed and 84,713 routed instances; standard-cell area 12,196.2 um2
+   * - SLVT share
+     - 7.2% of the routed cells (limit 28%)
+   * - Power, func at TT
+     - 146.9 mW
+   * - Static IR drop
+     - VDD 1.77%, VSS 1.72% (limit 2%); sensor pins 0.43% and 0.54%
+   * - Clock insertion of ``clk``, min, mean and max
+     - 221.7, 236.7 and 257.6 ps at SS (skew 35.8 ps); 141.2, 157.0 and 176.8 ps at FF
+   * - Candidate cycles
+     - 512 (goal at most 512)
+   * - Mutants caught, default draw; coverage
+     - 27 of 30 and 19 of 20; 99.7% of lines and branches
+
+Known limits
+============
+
+* **Engine count.** The block has three matrix engines and 30 SRAMs, not the planned four and
+  32, because the sizing rule takes the engine count whose placed size after repair is nearest
+  82,000 cells (``runs/sizing.rst``). Throughput still meets 512 engine cycles a candidate.
+* **SRAM views are typical only.** The kit's SRAMs have typical-corner Liberty alone. Every
+  path through an SRAM carries a further 10% derate, and all SRAM timing and power figures, the
+  SRAM arcs of the block's slow and fast Liberty, and the IR drop that rests on them are
+  estimates. Each block Liberty says so in its header and its ``comment`` attribute.
+* **Assumed bump pattern.** The IR figures assume the bump pattern given under Power in the
+  integration notes. A different package needs its own feed points and a new IR analysis.
+* **One RC corner.** The kit's extraction rules have one RC corner, so the three SPEF files
+  differ only in rounding, and the corners differ only in their cells.
+* **No shift Liberty.** The block's Liberty times the func mode alone; shift mode has no
+  timing model.
+* **Liberty port slacks at a top.** The Liberty's port arcs include the block's clock
+  insertion. A top that clocks the port budgets at the block's pins, without that insertion on
+  the neighbouring registers, shows negative port slacks (``runs/views.rst``, Port figures).
+* **Droop sensor views.** The sensor's LEF and Liberty are hand-written, its GDS is a
+  placeholder, and the IR analysis takes its power as a stated 0.5 mW.
+* **Thin setup margin.** Core setup slack is +17.3 ps; ``runs/worst_paths.rst`` names the
+  change to make first if margin is needed.
+* **Two timers.** On the ``rpt_ready`` input path the sign-off timer and the layout tool's timer
+  differ by 6.6 ps: the layout tool's timer reads 18.3 ps of slack where the sign-off reads
+  24.9 ps, on the same parasitics and constraints (``runs/worst_paths.rst``).
+* **Mutant survivors.** The survivors listed in ``doc/verification.rst`` remain, each with the
+  reason no port can observe it.
+* **Sign-off equivalence is partly sampled.** The sign-off command's RTL check rests 774 of its
+  55,731 compare points, bits of the engines' products, on 20,000 random cycles instead of a
+  proof (``runs/signoff_final.txt``). ``make equiv`` proves the routed netlist equal to the RTL
+  through the synthesized netlist with ``scan_en`` held at 0, glitches on clocks and resets
+  unchecked, and the scan outputs left out.
+* **DRC and LVS coverage.** The sign-off's DRC deck ran on 96 of the die's 480 windows, drawn
+  by its seed, and left unjudged 97,100 markers in 14 rules that the kit's stock blocks also
+  break. The kit has no LVS deck, so the LVS check traced the GDS's metal and vias to the cells'
+  pins without extracting devices; the SRAMs are black boxes taken as their LEF pins, and the
+  sensor is traced to its pins only (``runs/signoff_final.txt``).
