@@ -621,6 +621,16 @@ when written.
      - Bits [15:0] at 0x16 and [31:16] at 0x17
      - 0
      - read
+   * - 0x18
+     - ALARM_COUNT (added in release 1.1)
+     - [15:0] sensor alarms since the last core reset, saturating at 0xFFFF
+     - 0x0000
+     - read
+   * - 0x19
+     - MARGIN_LOW (added in release 1.1)
+     - [7:0] lowest margin code from the enabled sensor since the last core reset
+     - 0x00FF
+     - read
 
 The reset value of a read-only register is what it reads after a core reset.
 HALF_BUSY[h] is 1 while any accepted job that uses half ``h`` has neither finished
@@ -637,6 +647,50 @@ reduction, and a unit that an engine abandons before then doesn't count. The
 throughput figure is ``candidate_cycles = ENGINE_SPAN / UNITS_DONE``. ENGINE_SPAN
 grows by up to one a cycle for each engine, so with three busy engines it reaches
 2^32 after about 1.2 s, and a measurement must be shorter.
+
+Droop statistics
+----------------
+
+ALARM_COUNT and MARGIN_LOW were added in release 1.1. In release 1.0 both addresses
+are unmapped and read 0. Both are core registers, cleared by a core reset only, and
+both reach the ring through the status handshake like STATUS0 to STATUS3. Edges are
+numbered as in the alarm table of the Batura-CSI specification, where the sensor
+samples at edge 0 and ``droop_if`` registers its outputs at edge 1.
+
+* ALARM_COUNT counts rising edges of the registered alarm, the register that stops
+  issue. When the registered alarm is 1 in a cycle and was 0 in the cycle before,
+  ALARM_COUNT grows by one at the edge that ends that cycle (edge 2), unless it
+  already holds 0xFFFF, where it stays. An alarm that holds for many cycles counts
+  once. After a core reset the registered alarm and its previous value are both 0,
+  so an alarm that is still raised when the reset ends counts once more.
+* MARGIN_LOW takes the registered margin code at edge 2, when the code is lower than
+  MARGIN_LOW and the code came from an enabled sensor. A code counts in a cycle in
+  which the core's copy of the SENSOR_CTRL enable is 1 and was also 1 three cycles
+  earlier. The second condition covers the pipeline: the enable reaches the sensor
+  one edge after the core copy changes, the sensor samples at the next edge, and
+  ``droop_if`` registers the code at the edge after that. Without it, the 0x00 codes
+  that a disabled sensor gives would be taken in the first three cycles after the
+  enable is written. MARGIN_LOW only falls. It holds while the sensor is disabled,
+  and returns to 0x00FF only at a core reset.
+
+After a core reset the two registers hold their reset values from the first cycle
+after the synchronized core reset ends, and count from then on. Status sampling
+stops during a core reset, so a read returns the values sampled before the reset
+until the first status transfer after it lands, and the cleared values after that.
+A read whose data word reaches the node in the first two ring cycles after
+``rst_n`` rises returns the values from before the reset. One whose data word
+reaches the node ten ring cycles or more after ``rst_n`` rises returns 0x0000 and
+0x00FF, plus any alarms and codes since the reset. In between either can be read.
+This is the exact form, for these two registers, of the rule under Resets for status
+read during a core reset. A ring reset alone leaves both registers untouched, and a
+read whose header reaches the node in the first ring cycle in which it takes words
+again returns the kept values. The ring reset also returns SENSOR_CTRL to 0, so once
+the next transfer reaches the core copies the sensor is disabled, and neither register
+changes again until the enable is written.
+
+In ``scan_mode`` the sensor is held disabled and gives 0x00 codes, which MARGIN_LOW
+takes if the core copy of the enable is 1. Read MARGIN_LOW only after a core reset
+that follows a scan test.
 
 Status reaches the ring through a second handshake that runs all the time, so a
 status word can be up to about 30 core cycles (25 ns) old when its read frame
@@ -679,7 +733,8 @@ first instant of a core reset, before the next ``clk`` edge.
    * - ``rst_n`` alone
      - The core is cleared. All report slots return to FREE with no snapshot
        armed, the job queues, write queues and report buffer are emptied, every
-       status field, ENGINE_SPAN and UNITS_DONE return to 0, and the
+       status field, ENGINE_SPAN and UNITS_DONE return to 0, ALARM_COUNT returns
+       to 0x0000 and MARGIN_LOW to 0x00FF (release 1.1), and the
        local symbol count is 0 until the next slot strobe. ``ce_ready``,
        ``desc_ready`` and ``rpt_valid`` fall as soon as ``rst_n`` falls, and
        everything accepted and not yet sent is lost. A report whose word 0 has been
@@ -694,7 +749,8 @@ first instant of a core reset, before the next ``clk`` edge.
        returns to the header. Ring words arriving during the reset are discarded and
        ``ring_out_valid`` is 0. A transfer to the core in flight completes with its
        old data, and the next transfer brings the reset values to the core copies.
-       The core streams keep running. REPORT_SHAPE returns to its reset value too,
+       The core streams keep running, and ALARM_COUNT and MARGIN_LOW keep their
+       values (release 1.1). REPORT_SHAPE returns to its reset value too,
        so a report in progress whose shape differs from it gives an unspecified
        result. Assert the ring reset alone only when no such report is in progress.
    * - Both (power-up)

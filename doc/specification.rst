@@ -552,6 +552,53 @@ all engines together, so the rotation stays conflict-free. The alarm copies and 
 rotation counts run on the ungated clock, so an engine whose clock gate is closed
 never wakes with a stale copy.
 
+Droop statistics (release 1.1)
+==============================
+
+Release 1.1 adds two read-only registers for the sensor's characterization on
+silicon: ALARM_COUNT at 0x18 and MARGIN_LOW at 0x19, whose fields, update cycles
+and reset behaviour are given in the Batura-CSI interface document. Nothing else
+seen at the ports and registers changes. The logic is added as the block's first
+functional ECO, described under ECO 1 below.
+
+A new unit, ``droop_stats``, sits in the core domain beside ``droop_if`` and takes
+the registered alarm and margin code from it, and the core copy of the SENSOR_CTRL
+enable from ``cfg_ring``. It holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Register
+     - Bits
+     - Function
+   * - ``alarm_prev``
+     - 1
+     - The registered alarm one cycle later, for the rising-edge test. Reset 0.
+   * - ``alarm_count``
+     - 16
+     - ALARM_COUNT, saturating at 0xFFFF. Reset 0x0000.
+   * - ``enable_delay``
+     - 3
+     - The core copy of the SENSOR_CTRL enable delayed by one, two and three
+       cycles, matching the sensor pipeline. Reset 0.
+   * - ``margin_low``
+     - 8
+     - MARGIN_LOW, which only falls. Reset 0xFF.
+
+Every register takes the synchronized core reset, synchronously, so a ring reset
+leaves them alone. The status vector from the core to ``cfg_ring`` grows from 128
+to 152 bits: bits [143:128] carry ALARM_COUNT and bits [151:144] MARGIN_LOW. The
+status hold register on ``clk`` and the status copy on ``clk_ring`` grow with it by
+24 bits each, and the read select maps 0x18 to bits [143:128] and 0x19 to
+{8'h00, bits [151:144]}. The new hold bits are loaded by the same status start as
+the old ones and the new copy bits by the same synchronized request, so the
+crossing keeps its scheme: the held word is stable from before the request toggles
+until the acknowledge returns, and the copy takes all 152 bits at one ring edge.
+The crossing's constraints name the two clocks rather than registers, so the new
+bits are timed by the same lines of the frozen SDC. The 48 new crossing flops and
+the 28 flops of ``droop_stats`` are all scan flops, so the unit adds 76 flops.
+
 Floorplan
 =========
 
@@ -772,3 +819,126 @@ synthesized count is compared only with the 110,000 cells that sign-off can take
 one ASAP7 level, and above it the parameter is lowered. The size check's ceiling is
 164,000 cells, twice the estimate, because synthesis settings alone move the cell
 count by half.
+
+ECO 1: droop statistics on release 1.0
+======================================
+
+Release 1.0 (commit 25972d3) is signed off and frozen. Its RTL, testbench and cases,
+constraints, flow scripts, design description and macro views stay as they are, so
+``make`` still rebuilds the 1.0 database, and its routed DEF keeps its hash
+(592ff5fb). Release 1.1 adds the droop statistics as a functional ECO on that
+database.
+
+Patched copy
+------------
+
+The RTL, bench and model changes are patches in ``eco/patches``, one per concern,
+applied in name order. ``make eco-src`` copies the released design into
+``build/csi_engine_eco1/src``, applies the patches there, writes the copy's cases with
+the copy's own case generator, and points the copy's design description at the copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Patch
+     - Changes
+   * - ``10-rtl.patch``
+     - ``droop_stats`` (new), the 152-bit status vector in ``csi_engine`` and
+       ``cfg_ring``, and the read select of 0x18 and 0x19
+   * - ``20-model.patch``
+     - The reference model and the case generator
+   * - ``30-bench.patch``
+     - The testbench checks of the two registers
+
+ECO stage
+---------
+
+Each step is a flow script in ``eco/flow``, saves its database, and reruns only when
+the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Step
+     - Action
+   * - Synthesis
+     - The patched copy is synthesized with the block's synthesis script and settings.
+   * - e1_import
+     - Registers of the patched netlist that the released one lacks are new (76). The
+       ring node's forwarded word (``u_cfg_ring.forward_word``, 16 flops) is the only
+       released register whose logic changes, because its read select gains two
+       addresses. The fan-in cone of each new and changed register is copied from the
+       patched netlist back to registers, macros and ports, whose nets are found in the
+       database by register name. New flops become scan flops, and cone cells are named
+       ``eco1_`` and their synthesized name. The forwarded word's old data nets are
+       swept back to registers, which removes the released read select.
+   * - e2_place
+     - Every released cell is locked. Each new cell starts at the mean of its
+       neighbours (the driver alone for a released net) and is then legalized alone.
+       Fill is removed and laid again in the last step. Each new flop takes the leaf
+       clock net and scan enable net of the nearest released flop of its clock that is
+       not behind a clock gate, with at most 8 new sinks on any leaf. Each new flop joins
+       the chain link between two released flops of its clock where it adds the least
+       wire, with at most 20 new flops on a chain, and the chain list is written again.
+   * - e3_grt
+     - Released cells are kept from repair. The design is routed globally, slew, load
+       and setup of the new logic are repaired, and the result is judged here. Hold waits
+       for extracted wires, because at global route the estimates showed hold misses on
+       released crossing paths that the extracted release meets.
+   * - e4_route
+     - The wires of every net whose pins changed are taken off, and the router lays
+       them again with the rest of the block's wires in place.
+   * - 6_final
+     - Repair on extracted wires with the released cells kept from it, fill, and the
+       checks and reports of the release's final step. Cells that repair adds are named
+       ``eco1_`` too. The GDS is merged as at release, and the pictures mark the ECO's cells.
+
+Frozen table and targets
+------------------------
+
+The ECO's sign-off configuration, ``signoff/csi_engine_eco1.toml``, includes the
+locked limits, which equal the block's, the die area goal included. Its design is the
+patched copy, and its equivalence check compares the final netlist with the
+resynthesized patched RTL. Its ``[frozen]`` table starts from the 1.0 routed DEF and
+keeps ports, pins, pin order, outline, placement and the clock tree. The exceptions
+are generated from the stage's own lists (``make eco-frozen``): the 76 new registers,
+the ``eco1_`` cells, and the released read select that the new cone replaces. Fill is
+laid again around the new cells, and the placement check doesn't count fill.
+
+The goals on the frozen figures follow from the patch's synthesized size, 556 cells
+(76 flops and 480 cone cells):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - cells_added
+     - 1,112
+     - Twice the synthesized patch. Release 1.0 grew by 14% from synthesis to the routed
+       block, which gives 632 cells here. An ECO grows more, because repair can't size or
+       move the released cells around it and the copied cones can't share the released
+       buffer trees, and because every new flop lies on a chain and half of them on the
+       status crossing, whose copies took 4.1 hold buffers each at release.
+   * - cells_removed
+     - 232
+     - The released read select synthesized to 204 cells of its own, and 14% growth
+       gives 232.
+   * - cells_moved
+     - 0
+     - No released cell moves.
+   * - cells_resized
+     - 0
+     - Repair leaves the released cells alone.
+   * - nets_rerouted
+     - 1,500
+     - Each rerouted net has a pin on an added or removed cell or is a leaf that gains a
+       new sink. The synthesized patch and the removed select have about 2,000 pins
+       together, and at least one net in four of those is shared by two of them.
+
+Every target of the block still holds for the ECO'd block, measured by the sign-off
+command or the project's own scripts as at release 1.0.
