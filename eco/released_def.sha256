@@ -1,0 +1,1 @@
+592ff5fb072c3f5e395d59f1cf7d5721a2ec83079fc3041f2e366c6e8c64d473
