@@ -358,8 +358,23 @@ signoff:
 	python3 scripts/check_floorplan.py $(BUILD)/3_place.def || failed=$$((failed + 1)); \
 	python3 scripts/check_floorplan.py $(BUILD)/6_final.def || failed=$$((failed + 1)); \
 	tests/run_sims.sh || failed=$$((failed + 1)); \
+	$(MAKE) released-check || failed=$$((failed + 1)); \
+	$(MAKE) eco || failed=$$((failed + 1)); \
+	$(MAKE) eco-frozen-check || failed=$$((failed + 1)); \
+	$(MAKE) eco-views-check || failed=$$((failed + 1)); \
+	$(MAKE) eco-equiv || failed=$$((failed + 1)); \
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP)_$(ECO).toml $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_BUILD)/logs/signoff.log \
+	  || failed=$$((failed + 1)); \
+	for check in eco-sensor-timing eco-worst-paths eco-clock-insertion eco-sensor-ir eco-scan-shift eco-floorplan-check \
+	  eco-power-sources eco-sims; do \
+	  $(MAKE) $$check || { echo "signoff target: $$check failed"; failed=$$((failed + 1)); }; \
+	done; \
 	echo "signoff target: $$failed check(s) failed"; \
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD)
+
+# ECO stages on the released database
+include eco/eco.mk
+include eco/handoff.mk
