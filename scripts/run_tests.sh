@@ -44,5 +44,21 @@ step "equivalence of the routed netlist" make equiv
 step "scan shift of the routed netlist" make scan-shift
 step "alarm latency and four-state reset" tests/run_sims.sh
 
+# Release 1.1: the ECO on the released database
+eco=build/csi_engine_eco1
+step "released DEF keeps its hash" make released-check
+step "patched copy" make eco-src
+step "reference model of the patched copy" python3 -m pytest -q $eco/src/model
+step "ECO lock, design, bench, coverage and mutants" signoff run -j $threads signoff/csi_engine_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/csi_engine_eco1.ci
+step "ECO stage" make eco
+step "ECO frozen table matches the stage" make eco-frozen-check
+step "ECO layout check" python3 scripts/check_layout.py $eco/reports/6_final_checks.txt --pending signoff/pending
+step "ECO floorplan check" make eco-floorplan-check
+step "ECO IR feed points match the routed straps" make eco-power-sources
+step "ECO hand-off views and their read-back" make eco-views-check
+step "equivalence of the ECO's routed netlist" make eco-equiv
+step "ECO scan shift" make eco-scan-shift
+step "ECO alarm latency and four-state reset" make eco-sims
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -10,7 +10,9 @@ set -euo pipefail
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 cd "$ROOT"
 SIMULATE=${SIMULATE:-tools/simulate.sh}
-WORK=build/sims
+DESIGN=${DESIGN:-design.json}
+BENCH=${BENCH:-tb}
+WORK=${WORK:-build/sims}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 KIT=$FLOW_HOME/platforms/asap7/verilog
 status=0
@@ -38,11 +40,11 @@ for model in fakeram_256x64 fakeram_32x46 fakeram7_256x32; do
 done
 
 # List the design with its models
-python3 - "$WORK/design.f" <<'EOF'
+python3 - "$WORK/design.f" "$DESIGN" <<'EOF'
 import json
 import sys
 
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[2]))
 files = list(design["files"])
 with open(sys.argv[1], "w") as out:
     out.write("\n".join(files) + "\n")
@@ -50,7 +52,7 @@ EOF
 {
   ls sim/*.v
   echo views/droop_sensor.v
-  echo tb/droop_sensor_env.sv
+  echo "$BENCH/droop_sensor_env.sv"
   echo "$WORK/fakeram_256x64.v"
   echo "$WORK/fakeram_32x46.v"
   echo "$WORK/fakeram7_256x32.v"
@@ -75,7 +77,7 @@ run() {
 }
 
 # Alarm latency over the alarm case of the testbench
-{ cat "$WORK/design.f"; echo tb/csi_engine_tb.sv; echo tests/sim/alarm_latency_tb.sv; } > "$WORK/alarm_latency.f"
+{ cat "$WORK/design.f"; echo "$BENCH/csi_engine_tb.sv"; echo tests/sim/alarm_latency_tb.sv; } > "$WORK/alarm_latency.f"
 run alarm_latency alarm_latency_tb "ALARM LATENCY PASS" +test=alarm +period_ns=0.833
 
 # Control outputs after a power-up from unknown state
