@@ -46,19 +46,21 @@ report_scenes before_repair
 # Repair slew, load and setup of the new logic, and route what repair changes. Hold waits for the extracted wires,
 # because at global route the estimates showed hold misses on released crossing paths that the extracted release
 # meets, and padding them cost 150 buffers.
+# Lock the released cells through repair as well as legalization, because repair legalizes around the cells that
+# it inserts and moved 17 released neighbours by a site.
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [$inst isDoNotTouch]} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 global_route -end_incremental -congestion_report_file $reports/e3_grt_congestion.rpt
 check_placement -verbose
