@@ -13,3 +13,17 @@ csi_engine,setup_slack_ns,0.01731
 csi_engine,synth_cells,74472
 csi_engine,timed_endpoints,93427
 csi_engine,wire_length_um,570799
+csi_engine_eco1,bench_candidate_cycles,512
+csi_engine_eco1,cell_area_um2,12260
+csi_engine_eco1,core_area_um2,44430.5
+csi_engine_eco1,die_area_um2,46278.1
+csi_engine_eco1,excepted_endpoints,582
+csi_engine_eco1,exceptions,9
+csi_engine_eco1,hold_slack_ns,0.012022
+csi_engine_eco1,max_delays_ns,0.833
+csi_engine_eco1,period_ns,0.833
+csi_engine_eco1,power_mw,147.031
+csi_engine_eco1,setup_slack_ns,0.017044
+csi_engine_eco1,synth_cells,74850
+csi_engine_eco1,timed_endpoints,93809
+csi_engine_eco1,wire_length_um,579847

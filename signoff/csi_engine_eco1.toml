@@ -116,3 +116,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and the chains are stitched by location after placement"
+
+# Goals on the frozen figures, from the patch's synthesized size. The derivation is in the specification's ECO 1
+# section.
+[[goal]]
+figure = "cells_added"
+max = 1104
+
+[[goal]]
+figure = "cells_removed"
+max = 231
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2078
