@@ -170,3 +170,114 @@ the specification. A test marked pending has not run yet.
        its snapshot is complete, and a load only into an idle half.
      - Testbench case with a load behind busy jobs and a trigger behind the load
        (bench run ``test=deadline``).
+
+Release 1.1
+===========
+
+The plan of the ECO that adds ALARM_COUNT and MARGIN_LOW was checked once more in the
+same way, from the statement of work, the specification and the interface document
+alone, before the layout was signed off. Rows P1 to P12 are its findings. Runs E1 to
+E4 are the ECO's sign-off runs in *ECO 1 runs*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - P1
+     - The reset of the status copy on ``clk_ring`` was not stated. A copy cleared by
+       a ring reset would read 0x0000 from MARGIN_LOW, a copy without reset reads X
+       before the first transfer after power-up, and with ``rst_ring_n`` rising late
+       the ten-cycle bound counted from ``rst_n`` promised values that aren't there.
+     - Serious
+     - The copy has no reset, as at release 1.0, and a ring reset alone reloads it from
+       the kept hold register. The interface now states that status reads are
+       undefined until ten ring cycles after the later of the two resets ends, and
+       that the bounds count from the later reset.
+     - Bench runs ``test=reset_ring`` (read in the first ring cycle that takes words,
+       kept values) and ``test=ring`` (reads after power-up) of the ECO
+       configuration. Two resets ending far apart have no bench case.
+   * - P2
+     - Hold repair on extracted wires in the last step seemed to add buffers after the
+       last routing, leaving nets unrouted.
+     - Moderate
+     - None needed in the stage: the repair routes and extracts again in each of its
+       rounds. The step table now says so.
+     - The final step's checks (no unrouted net, no marker) and the routing, DRC and
+       LVS checks of runs E2 to E4.
+   * - P3
+     - If the core's status request and acknowledge synchronizer took the core reset,
+       a reset during a transfer would let the copy take a word that is changing.
+     - Serious
+     - They are reset only when both pins are low, so a core reset alone lets the
+       transfer in flight finish with its held word. The interface now states it.
+     - Bench run ``test=reset_core`` of the ECO configuration, whose three core
+       resets land while the continuous status handshake has a transfer in flight,
+       and the crossings check.
+   * - P4
+     - Clock leaves and released nets that gain sinks are laid again whole, which
+       changes released arrivals that the frozen table doesn't list.
+     - Moderate
+     - Stated in the step table. Insertion, skew and setup of every path are measured
+       on the final block, and the frozen clock tree check compares cells, places and
+       sinks.
+     - Sign-off slack and clocks checks and the clock insertion report of the final
+       ECO run.
+   * - P5
+     - The nets_rerouted goal of 1,500 did not follow from its own arithmetic and left
+       out repair, chain and clock nets.
+     - Moderate
+     - Derived again from the synthesized nets, chain links, leaves and the repair
+       allowance of cells_added: 2,078.
+     - The goals check of the ECO runs.
+   * - P6
+     - The cells_added goal of twice the patch was not derived, and cells_removed was
+       an estimate of a number that the release fixes.
+     - Moderate
+     - cells_added is the sum of the grown patch, the crossing's hold buffers at the
+       release's rate and one buffer for each released net that the cones read:
+       1,104. cells_removed is the count in the released database, 231.
+     - The goals check of the ECO runs.
+   * - P7
+     - Cells that repair adds at global route would keep the repair's default names,
+       and fill was said to be ignored only by the placement check.
+     - Minor
+     - Every step names the cells it adds ``eco1_``. The placement check was seen to
+       ignore fill (a removed and a moved filler passed it), and the figures are read
+       from the runs.
+     - Frozen check of the ECO runs.
+   * - P8
+     - A code registered in the three cycles after the enable copy falls came from the
+       enabled sensor but isn't counted, which the field's wording contradicted.
+     - Minor
+     - The field now refers to the rule, and the interface states the case.
+     - None beyond the model's unit tests, because the rule itself is unchanged.
+   * - P9
+     - The note on scan tests covered MARGIN_LOW only, though scan shift loads every
+       register.
+     - Minor
+     - Both resets are required after a scan test before any register is read.
+     - None: a documentation rule.
+   * - P10
+     - The cap of 20 new flops a chain wasn't checked against the balance limit.
+     - Minor
+     - The released chains hold 1,116 to 1,118 flops, so the cap keeps them within
+       2%. The stage writes the new chain list.
+     - Scan balance and scan shift of the ECO'd block (``make eco-scan-shift``).
+   * - P11
+     - The sweep of the old read select could take decode logic that the writes share.
+     - Minor
+     - The sweep removes a cell only once none of its outputs has a load, which the
+       step table now states.
+     - Equivalence of the ECO's routed netlist with the patched RTL
+       (``make eco-equiv``) and the sign-off equiv check.
+   * - P12
+     - The plan didn't list the bench cases of the two registers.
+     - Minor
+     - Listed in *Batura-CSI verification* under release 1.1.
+     - Bench runs ``test=reset_core``, ``test=reset_ring``, ``test=alarm`` and
+       ``test=ring`` of the ECO configuration.

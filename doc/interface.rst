@@ -628,7 +628,7 @@ when written.
      - read
    * - 0x19
      - MARGIN_LOW (added in release 1.1)
-     - [7:0] lowest margin code from the enabled sensor since the last core reset
+     - [7:0] lowest margin code counted since the last core reset, by the rule below
      - 0x00FF
      - read
 
@@ -688,9 +688,19 @@ again returns the kept values. The ring reset also returns SENSOR_CTRL to 0, so 
 the next transfer reaches the core copies the sensor is disabled, and neither register
 changes again until the enable is written.
 
-In ``scan_mode`` the sensor is held disabled and gives 0x00 codes, which MARGIN_LOW
-takes if the core copy of the enable is 1. Read MARGIN_LOW only after a core reset
-that follows a scan test.
+A code that stands in the register in the first three cycles after the enable copy
+falls came from the enabled sensor, but isn't counted, because the copy is 0. In
+``scan_mode`` the sensor is held disabled and gives 0x00 codes, and scan shift loads
+pattern data into every register, so after a scan test assert both resets before you
+read any register.
+
+The status copy on ``clk_ring`` has no reset. The core side's status request and its
+acknowledge synchronizer are reset only when both reset pins are low, so a core reset
+alone stops new status transfers but lets one in flight complete with the word it
+holds, and the copy never takes a word that is changing. After power-up, status reads
+are valid once the first status transfer lands, ten ring cycles after the later of
+the two resets ends, and before that they are undefined. With both resets, count the
+ring cycles above from the later of the two.
 
 Status reaches the ring through a second handshake that runs all the time, so a
 status word can be up to about 30 core cycles (25 ns) old when its read frame

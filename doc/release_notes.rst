@@ -5,7 +5,7 @@ Batura-CSI release notes
 Release 1.0
 ===========
 
-Release 1.0 is commit 25972d3 (tag ``v1.0``). The RTL and the outline are those frozen after
+Release 1.0 is commit 25972d3. The RTL and the outline are those frozen after
 run S3, and the commit builds the signed-off block. Later commits change only the run records
 and the documents.
 

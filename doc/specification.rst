@@ -873,7 +873,9 @@ the content of its inputs changes.
        patched netlist back to registers, macros and ports, whose nets are found in the
        database by register name. New flops become scan flops, and cone cells are named
        ``eco1_`` and their synthesized name. The forwarded word's old data nets are
-       swept back to registers, which removes the released read select.
+       swept back towards the registers, removing a cell only once none of its outputs
+       has a load left, which removes the released read select and nothing that the
+       write decode shares with it.
    * - e2_place
      - Every released cell is locked. Each new cell starts at the mean of its
        neighbours (the driver alone for a released net) and is then legalized alone.
@@ -882,18 +884,26 @@ the content of its inputs changes.
        not behind a clock gate, with at most 8 new sinks on any leaf. Each new flop joins
        the chain link between two released flops of its clock where it adds the least
        wire, with at most 20 new flops on a chain, and the chain list is written again.
+       The released chains hold 1,116 to 1,118 flops, so the chains stay within 2% of
+       each other, against the limit of 10%.
    * - e3_grt
      - Released cells are kept from repair. The design is routed globally, slew, load
-       and setup of the new logic are repaired, and the result is judged here. Hold waits
+       and setup of the new logic are repaired, and the result is judged here. Cells
+       that repair adds are named ``eco1_`` as well. Hold waits
        for extracted wires, because at global route the estimates showed hold misses on
        released crossing paths that the extracted release meets.
    * - e4_route
      - The wires of every net whose pins changed are taken off, and the router lays
-       them again with the rest of the block's wires in place.
+       them again with the rest of the block's wires in place. Such a net is laid again
+       whole, so the clock leaves and scan enable nets that gain new sinks, and the
+       released nets that gain cone loads, are timed again in sign-off, and insertion,
+       skew and released-path setup are measured on the final block.
    * - 6_final
-     - Repair on extracted wires with the released cells kept from it, fill, and the
-       checks and reports of the release's final step. Cells that repair adds are named
-       ``eco1_`` too. The GDS is merged as at release, and the pictures mark the ECO's cells.
+     - Repair of setup and hold on extracted wires, with the released cells kept from
+       it and locked in place. The repair routes the nets that it changes and extracts
+       them again in each round, so every added buffer is routed before fill. Then fill,
+       and the checks and reports of the release's final step. Cells that repair adds
+       are named ``eco1_`` too. The GDS is merged as at release, and the pictures mark the ECO's cells.
 
 Frozen table and targets
 ------------------------
@@ -908,7 +918,11 @@ the ``eco1_`` cells, and the released read select that the new cone replaces. Fi
 laid again around the new cells, and the placement check doesn't count fill.
 
 The goals on the frozen figures follow from the patch's synthesized size, 556 cells
-(76 flops and 480 cone cells):
+(76 flops and 480 cone cells with 870 nets), and from ratios measured on release 1.0.
+Release 1.0 synthesized to 74,472 standard cells and was routed with 84,713 (run S6),
+so repair and the clock tree added 13.75%. Its 128 status copies took 528 hold buffers
+on their data inputs, 4.1 each, because the core-to-ring shift paths are padded to the
+wider hold uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -918,16 +932,17 @@ The goals on the frozen figures follow from the patch's synthesized size, 556 ce
      - Goal
      - Derivation
    * - cells_added
-     - 1,112
-     - Twice the synthesized patch. Release 1.0 grew by 14% from synthesis to the routed
-       block, which gives 632 cells here. An ECO grows more, because repair can't size or
-       move the released cells around it and the copied cones can't share the released
-       buffer trees, and because every new flop lies on a chain and half of them on the
-       status crossing, whose copies took 4.1 hold buffers each at release.
+     - 1,104
+     - The patch grown as the release grew, 556 x 1.1375 = 633, plus the hold buffers
+       of the 24 new status copies at the release's rate, 24 x 4.1 = 99, plus one
+       buffer for each of the 372 released nets that the cones read. Repair can't
+       size a released driver, so a released net that gains loads and breaks a slew or
+       load limit can only be buffered.
    * - cells_removed
-     - 232
-     - The released read select synthesized to 204 cells of its own, and 14% growth
-       gives 232.
+     - 231
+     - The released read select synthesized to 204 cells of its own. In the released
+       database the sweep finds those with their repair buffers, 231 cells, a number
+       fixed by the 1.0 database.
    * - cells_moved
      - 0
      - No released cell moves.
@@ -935,10 +950,15 @@ The goals on the frozen figures follow from the patch's synthesized size, 556 ce
      - 0
      - Repair leaves the released cells alone.
    * - nets_rerouted
-     - 1,500
-     - Each rerouted net has a pin on an added or removed cell or is a leaf that gains a
-       new sink. The synthesized patch and the removed select have about 2,000 pins
-       together, and at least one net in four of those is shared by two of them.
+     - 2,078
+     - A net is laid again only if one of its pins changed. The synthesized patch has
+       870 nets and the removed select 488. Each of the 76 chain links that a new flop
+       cuts adds a net, and 20 clock leaves and scan enable nets gain sinks. Each
+       repair buffer beyond the synthesized size, 1,104 - 556 = 548 at most, splits one
+       net: 870 + 488 + 76 + 76 + 20 + 548 = 2,078.
+
+Fill is removed and laid again around the new cells. The frozen check doesn't count
+fill in any figure.
 
 Every target of the block still holds for the ECO'd block, measured by the sign-off
 command or the project's own scripts as at release 1.0.

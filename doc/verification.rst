@@ -167,3 +167,54 @@ symbol, so the late-completion path has no case of its own. Full-rate ingest is 
 16 subbands; for 11 to 15 subbands it is derived. The copy latency, the reload time after a reset
 and the status age given in the interface document come from a simulation of the configuration
 ring alone, not from the testbench.
+
+Release 1.1
+===========
+
+Release 1.1 is verified on the patched copy that ``make eco-src`` builds, with the same twelve
+bench runs. The bench patch adds two script operations, a level that toggles low and high on
+successive core edges and a read held to be made as the next reset ends, and replaces 0x18 by 0x1A
+among the unmapped addresses that the register check reads. The model patch models both
+registers and the sensor pipeline from the core's enable copy, and generates the expected values.
+Every value below is polled and then read once more 64 cycles later, so a count that overshoots
+also fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - Checks of ALARM_COUNT and MARGIN_LOW
+   * - ``test=reset_core``
+     - Five alarm pulses in mid-traffic give 5 and 0x18. A core reset then reads ALARM_COUNT 5
+       with its data word in the first ring cycle after ``rst_n`` rises and 0 at the tenth, and
+       afterwards 0 and 0xB0, which shows the clear and the zero codes ignored. A higher code
+       leaves MARGIN_LOW at 0x10. An alarm held through a second reset counts once more. A
+       third, short reset with the sensor off reads MARGIN_LOW 0x18 in ring cycle 1, ALARM_COUNT
+       0 in cycle 10 and MARGIN_LOW 0xFF in cycle 12.
+   * - ``test=reset_ring``
+     - MARGIN_LOW stays 0xFF through the first three cycles after the enable is written. Six
+       pulses give 6 and 0x18, kept across a ring reset in mid-traffic and while the sensor is
+       off, and a second ring reset reads both in the first ring cycle that takes words.
+       Counting goes on after the enable is written again: 9 and 0x08.
+   * - ``test=alarm``
+     - 0 and 0xFF after the enable. An idle alarm gives 1 and 0x20, an alarm held for 700
+       cycles counts once, and bursts of pulses 1 to 90 cycles long give exactly 42, 72 and 84.
+       65,450 level toggles bring the count to 0xFFFE, one more to 0xFFFF, and three more leave
+       it there.
+   * - ``test=ring``
+     - Writes to 0x18 and 0x19 are ignored, and after power-up with the sensor off they read
+       0x0000 and 0x00FF.
+
+Each new check was seen to fail once on a bad input. A copy of the patched RTL with MARGIN_LOW's
+reset value changed to 0xFE fails ``test=reset_core``, ``test=reset_ring``, ``test=alarm`` and
+``test=ring`` ("register 19 reads 00fe, expected 00ff"), and each check fails alone when the
+model's expectation for it is corrupted.
+
+The saturation run makes 131,000 more core cycles, which costs about 80 s a start in the gate
+simulation of the final netlist. A count that runs from power-up can't be shared between runs.
+
+The 1.0 bench had a latent fault that the 1.1 bench removes: the frame sent right after a ring
+reset could draw a random idle gap, so that its data word landed after the discarded cycles and
+the node took it as a header, misaligning every later frame. The 1.0 bench passes because its
+random stream never draws that gap there. The 1.1 bench sends that frame back to back.
