@@ -22,8 +22,8 @@ csi_engine_eco1,exceptions,9
 csi_engine_eco1,hold_slack_ns,0.012022
 csi_engine_eco1,max_delays_ns,0.833
 csi_engine_eco1,period_ns,0.833
-csi_engine_eco1,power_mw,147.031
-csi_engine_eco1,setup_slack_ns,0.017044
+csi_engine_eco1,power_mw,147.033
+csi_engine_eco1,setup_slack_ns,0.020137
 csi_engine_eco1,synth_cells,74850
 csi_engine_eco1,timed_endpoints,93809
-csi_engine_eco1,wire_length_um,579847
+csi_engine_eco1,wire_length_um,579855

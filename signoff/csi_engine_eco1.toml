@@ -125,7 +125,7 @@ max = 1104
 
 [[goal]]
 figure = "cells_removed"
-max = 231
+max = 232
 
 [[goal]]
 figure = "cells_moved"
@@ -137,4 +137,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2078
+max = 2079

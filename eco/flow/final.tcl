@@ -24,6 +24,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+eco_keep_port_paths $block 1
+
 # Repair on extracted wires, with the released cells locked, because its legalization otherwise moves
 # neighbours of the new buffers by a site
 set locked {}
@@ -54,6 +56,7 @@ eco_write_list $build/eco/added.txt [concat $added $repair_added]
 foreach inst $held {
   $inst setDoNotTouch 0
 }
+eco_keep_port_paths $block 0
 
 # Fill the rows.
 # Decap cells are left out, because added after routing they can break spacing to the wires.

@@ -25,6 +25,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $held] released cells kept from repair"
+eco_keep_port_paths $block 1
 
 # Route every net globally, for guides and estimates. Released nets keep their wires.
 global_route -congestion_report_file $reports/e3_grt_congestion.rpt -verbose
@@ -84,4 +85,5 @@ eco_write_list $build/eco/added_grt.txt [concat $added $repair_added]
 foreach inst $held {
   $inst setDoNotTouch 0
 }
+eco_keep_port_paths $block 0
 eco_save e3_grt

@@ -205,6 +205,30 @@ while {[llength $pending] > 0} {
 }
 puts "eco: [llength $removed] released cells swept"
 
+# Take the listed hold buffers off, joining their loads to their inputs
+foreach name $eco_hold_buffers_removed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![regexp {^(HB|BUF)} [[$inst getMaster] getName]]} {
+    error "eco: $name is not a released buffer"
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$output getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {[llength [$output getBTerms]] > 0} {
+    error "eco: $name drives a port"
+  }
+  lappend removed "$name [[$inst getMaster] getName]"
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  dict unset touched [$output getName]
+  odb::dbNet_destroy $output
+  touch $input
+  puts "eco: hold buffer $name taken off, [llength $loads] loads joined to [$input getName]"
+}
+
 # Keep only nets that still exist
 set touched_nets [lsort [lmap name [dict keys $touched] { if {[$block findNet $name] ne "NULL"} { set name } else continue }]]
 foreach name [dict keys $nets] {

@@ -39,6 +39,39 @@ proc eco_write_list {path items} {
   close $stream
 }
 
+# Released hold buffers to take off. The idle scan input into the ring node's scan flop is the block's worst setup
+# path, behind three hold buffers of shift-mode repair, and the ECO moved the core clock's mean arrival that its
+# budget counts from, which cost it 0.27 ps. The last buffer gives 60 ps back at SS and leaves 25 ps of hold at FF.
+set eco_hold_buffers_removed {hold10855}
+
+# Keep repair off the nets from a port to the first flop. Hold repair times core-to-ring paths of shift with the
+# wider ring hold uncertainty, and would put buffers back on the path whose hold buffer was taken off, though
+# sign-off leaves it 25 ps of hold.
+set eco_repair_kept_ports {scan_in[9]}
+
+proc eco_port_path_nets {block port} {
+  set nets {}
+  set net [[$block findBTerm $port] getNet]
+  for {set level 0} {$level < 16 && $net ne "NULL"} {incr level} {
+    lappend nets $net
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^(HB|BUF)} [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $nets
+}
+
+proc eco_keep_port_paths {block kept} {
+  global eco_repair_kept_ports
+  foreach port $eco_repair_kept_ports {
+    foreach net [eco_port_path_nets $block $port] {
+      $net setDoNotTouch $kept
+    }
+  }
+}
+
 # Placement of the new cells near their pins
 set eco_place_rounds 20
 
