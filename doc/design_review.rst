@@ -232,7 +232,7 @@ E4 are the ECO's sign-off runs in *ECO 1 runs*.
        out repair, chain and clock nets.
      - Moderate
      - Derived again from the synthesized nets, chain links, leaves and the repair
-       allowance of cells_added: 2,078.
+       allowance of cells_added, 2,078, and one for the hold buffer taken off: 2,079.
      - The goals check of the ECO runs.
    * - P6
      - The cells_added goal of twice the patch was not derived, and cells_removed was
@@ -240,7 +240,8 @@ E4 are the ECO's sign-off runs in *ECO 1 runs*.
      - Moderate
      - cells_added is the sum of the grown patch, the crossing's hold buffers at the
        release's rate and one buffer for each released net that the cones read:
-       1,104. cells_removed is the count in the released database, 231.
+       1,104. cells_removed is the count in the released database, 231, and the one
+       hold buffer taken off for the setup margin.
      - The goals check of the ECO runs.
    * - P7
      - Cells that repair adds at global route would keep the repair's default names,

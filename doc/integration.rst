@@ -466,8 +466,18 @@ SDC count from the mean clock arrival at the block's registers, so a top that ti
 block from its Liberty must clock the neighbouring registers with that insertion, as
 described under Clocks. The written SDC names a register clock pin of the netlist as the
 reference of each budget, so it serves the netlist with its SPEF. With the Liberty, read
-``constraints/func.sdc`` instead, as ``make views-check`` does. There is no Liberty for
-shift mode. The scan chain order stays in ``build/csi_engine/scan_chains.txt``.
+``constraints/func.sdc`` instead, as ``make views-check`` does. The scan chain order stays
+in ``build/csi_engine/scan_chains.txt``.
+
+Release 1.1 is handed off from the ECO'd block. ``make eco-views`` writes the same files
+into ``build/csi_engine_eco1/views``, and adds ``csi_engine_shift_slow.lib``,
+``csi_engine_shift_typical.lib`` and ``csi_engine_shift_fast.lib``: timing models of
+the block in shift, with ``scan_mode`` at 1 and both clocks at 100 MHz, each written
+from ``constraints/shift.sdc`` without the port drivers in a session of its own
+corner. Time scan shift at your top with these, and func with the others. ``make
+eco-views-check`` reads every view back, the shift models under the shift SDC, in
+eleven steps. The chain order of release 1.1 is
+``build/csi_engine_eco1/scan_chains.txt``.
 
 Estimates
 =========

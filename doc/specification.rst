@@ -939,10 +939,10 @@ wider hold uncertainty.
        size a released driver, so a released net that gains loads and breaks a slew or
        load limit can only be buffered.
    * - cells_removed
-     - 231
+     - 232
      - The released read select synthesized to 204 cells of its own. In the released
        database the sweep finds those with their repair buffers, 231 cells, a number
-       fixed by the 1.0 database.
+       fixed by the 1.0 database. One hold buffer is taken off as well (below).
    * - cells_moved
      - 0
      - No released cell moves.
@@ -955,7 +955,19 @@ wider hold uncertainty.
        870 nets and the removed select 488. Each of the 76 chain links that a new flop
        cuts adds a net, and 20 clock leaves and scan enable nets gain sinks. Each
        repair buffer beyond the synthesized size, 1,104 - 556 = 548 at most, splits one
-       net: 870 + 488 + 76 + 76 + 20 + 548 = 2,078.
+       net: 870 + 488 + 76 + 76 + 20 + 548 = 2,078, and the hold buffer taken off
+       joins two nets into one that is laid again: 2,079.
+
+The block's worst setup path at release, +17.3 ps, runs from the idle scan input
+``scan_in[9]`` in func to the ring node's scan flop, behind three hold buffers that
+shift-mode repair put on the port. Its budget counts from the core clock's mean
+arrival, which the 76 new sinks moved, and a trial of the ECO left it 0.27 ps lower
+(run E3). The budget is kept, and e1_import takes the last of the three buffers
+(``hold10855``, an HB2) off instead: it gives about 60 ps back at SS, and the sign-off
+parasitics leave the path 25 ps of hold at FF in shift, against the block's worst hold
+of 12 ps. Repair is kept off the nets from that port to the flop, because hold repair
+times core-to-ring shift paths with the wider ring hold uncertainty and put two
+buffers back in a trial.
 
 Fill is removed and laid again around the new cells. The frozen check doesn't count
 fill in any figure.
