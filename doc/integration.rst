@@ -16,6 +16,14 @@ corner and the block in R0. A figure marked S6 comes from the whole sign-off of 
 25972d3 (run S6, the release run), and the clock figures from ``make clock-insertion`` on the layout and
 the sign-off parasitics of that run (``runs/clock_report.txt``).
 
+Release 1.1 (commit e8c85e4, release run E5) adds the registers ALARM_COUNT and MARGIN_LOW by
+an ECO that keeps the ports, pins, pin order, outline, placement and clock tree of release 1.0.
+Nothing in these notes changes for you beyond the views, described under Hand-off views, and
+a few figures. On E5's sign-off parasitics the ``clk`` insertion at SS is 221.9, 236.9 and
+257.7 ps (min, mean and max), late at most 276.6 ps with 35.2 ps of skew
+(``runs/clock_report_eco1.txt``), the static IR drop is 1.77% on ``VDD`` and 1.72% on
+``VSS``, and the sensor interface's worst hold margin is 14.9 ps (``runs/sensor_timing_eco1.txt``).
+
 Clocks
 ======
 

@@ -2,6 +2,133 @@
 Batura-CSI release notes
 ==========================
 
+Release 1.1
+===========
+
+Release 1.1 is commit e8c85e4. It is release 1.0 with the block's first functional ECO,
+which adds two read-only registers for the sensor's characterization on silicon. The
+release 1.0 design, bench, constraints and flow are unchanged in it, ``make`` still
+rebuilds the 1.0 database with its routed DEF hash (592ff5fb), and ``make eco`` lays the
+ECO into that database. Later commits change only the run records and the documents.
+
+The release run, E5, ran ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of
+e8c85e4. It rebuilds and signs off release 1.0, checks the released DEF's hash, builds the
+ECO, writes and reads back the 1.1 views, proves the ECO's netlist equal to the patched RTL,
+signs off the ECO'd block and runs every project check on it. It ended in:
+
+.. code-block:: text
+
+   SIGNOFF PASS csi_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   released DEF: PASS: sha256 592ff5fb072c3f5e395d59f1cf7d5721a2ec83079fc3041f2e366c6e8c64d473 as at release 1.0
+   PASS  frozen       7 of 7 items passed, 280 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS csi_engine_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff target: 0 check(s) failed
+
+``runs/release.rst`` records the run, ``runs/eco1.rst`` the ECO's runs, and
+``runs/signoff_eco1.txt`` holds the command's summary of the ECO'd block.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Address
+     - Name
+     - Fields
+   * - 0x18
+     - ALARM_COUNT
+     - [15:0] rising edges of the registered alarm since the last core reset, saturating
+       at 0xFFFF. Reset 0x0000.
+   * - 0x19
+     - MARGIN_LOW
+     - [7:0] lowest margin code since the last core reset, counted in a cycle in which
+       the core's copy of the sensor enable is 1 and was 1 three cycles earlier. Reset
+       0x00FF.
+
+Both reach the ring through the status handshake and are cleared by a core reset only. The
+Batura-CSI interface document gives the edge at which each is updated and what a read returns
+around each reset. In release 1.0 both addresses are unmapped and read 0. Nothing else seen at
+the ports and registers changes.
+
+Frozen figures
+--------------
+
+The ECO's sign-off configuration starts from the 1.0 routed DEF and keeps ports, pins, pin
+order, outline, placement and the clock tree. Its goals follow from the patch's synthesized
+size, as the specification derives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Goal
+     - E5
+   * - Cells added
+     - at most 1,104
+     - 835
+   * - Cells removed
+     - at most 232
+     - 232 (the old read select and one hold buffer)
+   * - Cells moved, cells resized
+     - 0, 0
+     - 0, 0
+   * - Nets rerouted
+     - at most 2,079
+     - 1,887
+
+Figures of run E5
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - E5
+   * - Setup slack, both modes, all corners
+     - +20.1 ps (func, SS); TNS 0
+   * - Hold slack
+     - +12.0 ps (FF)
+   * - Die area and utilization
+     - 46,278.1 um2, unchanged; 62.3% routed
+   * - Cells
+     - 74,850 synthesized (patched RTL); standard-cell area 12,260.0 um2
+   * - Power, func at TT
+     - 147.0 mW
+   * - Static IR drop
+     - VDD 1.77%, VSS 1.72%; sensor pins 0.43% and 0.55%
+   * - ``clk`` insertion and skew at SS
+     - late at most 276.6 ps, skew 35.2 ps, over every flop (the 76 new ones included),
+       SRAM and the sensor pin
+   * - Scan chains
+     - 16 chains of 1,116 to 1,137 flops; shift simulation passes
+   * - Mutants caught; coverage
+     - 28 of 30 and 19 of 20; 99.7% of lines
+
+Known limits of 1.1
+-------------------
+
+The known limits of release 1.0 below still hold, apart from the missing shift Liberty, which
+``make eco-views`` now writes for each corner. Release 1.1 adds these:
+
+* **Status after power-up.** The status copy has no reset, so status reads are undefined until
+  ten ring cycles after the later of the two resets ends.
+* **Scan tests.** Scan shift loads pattern data into both registers; assert both resets after a
+  scan test before you read any register.
+* **Reads around a core reset.** A read returns the values sampled before a core reset until
+  the first status transfer after it lands, as for every status word.
+* **Repair kept off one path.** The hold buffer taken off ``scan_in[9]`` rests on 26.2 ps of
+  hold at FF in shift, timed on E5's sign-off parasitics; the layout tool's repair view, with its wider ring
+  hold uncertainty, would pad that path again.
+* **Gate-level bench time.** The saturation check adds 131,000 core cycles to ``test=alarm``,
+  about 80 s a start in the gate simulation of the final netlist.
+* **Two resets ending far apart** have no bench case.
+
 Release 1.0
 ===========
 
@@ -84,7 +211,7 @@ Known limits
 * **One RC corner.** The kit's extraction rules have one RC corner, so the three SPEF files
   differ only in rounding, and the corners differ only in their cells.
 * **No shift Liberty.** The block's Liberty times the func mode alone; shift mode has no
-  timing model.
+  timing model. Release 1.1 adds one.
 * **Liberty port slacks at a top.** The Liberty's port arcs include the block's clock
   insertion. A top that clocks the port budgets at the block's pins, without that insertion on
   the neighbouring registers, shows negative port slacks (``runs/views.rst``, Port figures).

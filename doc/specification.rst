@@ -964,8 +964,8 @@ shift-mode repair put on the port. Its budget counts from the core clock's mean
 arrival, which the 76 new sinks moved, and a trial of the ECO left it 0.27 ps lower
 (run E3). The budget is kept, and e1_import takes the last of the three buffers
 (``hold10855``, an HB2) off instead: it gives about 60 ps back at SS, and the sign-off
-parasitics leave the path 25 ps of hold at FF in shift, against the block's worst hold
-of 12 ps. Repair is kept off the nets from that port to the flop, because hold repair
+parasitics of run E5 leave the path 26.2 ps of hold at FF in shift, against the block's
+worst hold of 12 ps. Repair is kept off the nets from that port to the flop, because hold repair
 times core-to-ring shift paths with the wider ring hold uncertainty and put two
 buffers back in a trial.
 

@@ -218,3 +218,8 @@ The 1.0 bench had a latent fault that the 1.1 bench removes: the frame sent righ
 reset could draw a random idle gap, so that its data word landed after the discarded cycles and
 the node took it as a header, misaligning every later frame. The 1.0 bench passes because its
 random stream never draws that gap there. The 1.1 bench sends that frame back to back.
+
+The sign-off mutants check on the patched copy caught 28 of 30 mutants in the default draw and
+19 of 20 in control logic, one of them in ``droop_stats``, and the coverage check reached 99.7%
+of lines (1,791 of 1,796) and 99.8% of branches (797 of 799) (run E5). The survivors are those
+of release 1.0 listed above, with the same reasons.

@@ -1,6 +1,54 @@
-=======================
-Release run, S6
-=======================
+============
+Release runs
+============
+
+Release 1.1, run E5
+===================
+
+E5 is the run of release 1.1. It ran from a clean clone of commit e8c85e4, with ``build`` a
+link to an empty scratch folder::
+
+    make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release
+
+The target rebuilt release 1.0 and signed it off with the release bars, checked the released
+DEF's hash, ran the ECO stage on the released database, compared the generated frozen table
+with the committed one, wrote and read back the 1.1 views, proved the ECO's routed netlist
+equal to the patched RTL, signed off the ECO'd block with the release bars, and ran every
+project check on it. It took 42 minutes. The released DEF kept its hash (592ff5fb...), and the ECO'd block's routed
+DEF equals that of E4 (sha256 be9029bb...).
+
+The ends of the two sign-offs and of the target::
+
+    SIGNOFF PASS csi_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    released DEF: PASS: sha256 592ff5fb072c3f5e395d59f1cf7d5721a2ec83079fc3041f2e366c6e8c64d473 as at release 1.0
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 280 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS csi_engine_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff target: 0 check(s) failed
+
+Nothing was pending, so the release bars passed with nothing open for either configuration,
+and each record check held its 16 figures within 2%: release 1.0's of S6, the ECO's of E4.
+The release 1.0 sign-off gave S6's figures. For the ECO'd block, every project check passed:
+the frozen table equalled the committed one, the 1.1 views read back in 11 of 11 steps, the
+ECO's routed netlist was proved equal to the patched RTL, and sensor timing
+(``runs/sensor_timing_eco1.txt``, worst hold 14.9 ps at FF), the worst paths
+(``runs/worst_paths_eco1.txt``), the clock insertion (``runs/clock_report_eco1.txt``, late at
+most 276.6 ps and skew 35.2 ps at SS), the sensor IR (0.43% and 0.55%), the scan balance and
+shift through every chain, the floorplan check (19 of 19), the feed points, and the alarm latency
+(worst 3 cycles over 37 alarms with reads in flight, as for release 1.0) and four-state
+reset simulations. The worst setup path of the
+ECO'd block is now ``scan_in[10]`` into ``u_cfg_ring.config_hold[4]`` at +20.1 ps, another idle
+scan input behind shift-mode hold buffers.
+
+A first attempt ran from a clone in a scratch folder from which the locked limits can't be
+reached, so the lock check was not applicable in its release 1.0 sign-off. It was stopped
+during the ECO's sign-off and started again from a clone in the project's usual place, where
+the lock check runs.
+
+Release 1.0, run S6
+===================
 
 S6 is the run of release 1.0. It ran from a clean clone of commit 25972d3, with ``build`` a
 link to an empty scratch folder::
@@ -12,8 +60,8 @@ routing, fill and GDS), wrote the hand-off views and read each back, proved the 
 equal to the RTL, ran the whole sign-off with the release bars, and then every project check.
 It took 22 minutes. The routed DEF is byte for byte that of S3 to S5 (sha256 592ff5fb...).
 
-First attempt
-=============
+First attempt of S6
+-------------------
 
 The first attempt on the same clone passed ``SIGNOFF_ARGS="--release --record"``. The sign-off
 command refused the pair before it ran any check::
@@ -27,8 +75,8 @@ equivalence proof of that attempt had passed. The release run was then started a
 ``make clean`` with ``--release`` alone, so that its figures are compared with the record of
 S5 in ``runs/signoff.csv``, which is unchanged.
 
-Result
-======
+Result of S6
+------------
 
 The end of the sign-off and of the target::
 
@@ -73,8 +121,8 @@ its notes is in ``runs/signoff_final.txt``.
      - 99.7%, 99.7%
      - 99.7%, 99.7%
 
-Project checks
-==============
+Project checks of S6
+--------------------
 
 Every project check in the target passed. The views read-back passed 8 of 8 steps
 (``runs/views.rst``). Equivalence of the routed netlist with the RTL ended EQUIVALENT in both

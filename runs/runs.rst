@@ -120,13 +120,70 @@ specification's clock uncertainty. Area is the standard-cell area of the placed 
      - 0
      - 84,713
      - 12,196.2
+   * - E1
+     - b4d11ee and later, uncommitted
+     - ECO sign-off, stopped
+     - 3
+     - not reached
+     - not reached
+     - not reached
+     - none
+     - not reached
+     - 85,337
+     - not recorded
+   * - E2
+     - b4d11ee and later, uncommitted
+     - ECO sign-off
+     - 3
+     - +17.0
+     - 0
+     - +12.0 ps
+     - none
+     - 0
+     - 85,335
+     - 12,261
+   * - E3
+     - 123b0d6
+     - ECO sign-off
+     - 3
+     - +17.0
+     - 0
+     - +12.0 ps
+     - none
+     - 0
+     - 85,323
+     - 12,260.0
+   * - E4
+     - 86520a0
+     - ECO sign-off
+     - 3
+     - +20.1
+     - 0
+     - +12.0 ps
+     - none
+     - 0
+     - 85,316
+     - 12,260.0
+   * - E5
+     - e8c85e4
+     - ECO sign-off, release 1.1
+     - 3
+     - +20.1
+     - 0
+     - +12.0 ps
+     - none
+     - 0
+     - 85,316
+     - 12,260.0
 
 P1 and P2 ran on 05f86a7 with the configuration ring's RTL as it stood before its commit
 (48f4944), which changed it only in the register write of the report shapes. P3 likewise ran
 before that commit. From S1 on, WNS and hold are the sign-off command's own figures over
 both modes and all three corners, overflow counts the gcell edges that the global router
 leaves short of tracks, and DRC counts the router's markers and the deck's violations. S3 to S6
-ended global routing with 24 edges over the router's derated capacity, each with free tracks.
+ended global routing with 24 edges over the router's derated capacity, each with free tracks,
+and the ECO's global routing in E1 to E5 with 44. E1 to E5 are whole sign-offs of the ECO'd
+block (``signoff/csi_engine_eco1.toml``).
 Cell area is the sign-off command's standard-cell area of the routed block, and placed cells its
 count of the routed block's instances from S1 on.
 
@@ -143,4 +200,8 @@ Records
 * ``alarm_latency.rst``: the alarm latency simulation and its failure on an extra alarm stage.
 * ``views.rst``: the hand-off views, their read-back and its failure on a damaged LEF, and the
   sensor timing in the router's timer.
-* ``release.rst``: S6, the release run of release 1.0, with the release bars.
+* ``release.rst``: S6, the release run of release 1.0, and E5, the release run of release 1.1,
+  each with the release bars.
+* ``eco1.rst``: E1 to E4, the ECO that adds the droop statistics registers, with the block before
+  and after it and its pictures (``route_eco1.png``, and ``route_eco1_area.png`` with the ECO's
+  cells marked).
