@@ -14,8 +14,12 @@ include tools/tools.mk
 
 export FLOW_HOME THREADS
 
-# Sources, in the order of the design description
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Sources, in the order of the design description. A derivative names its own description, its top and a file
+# of layout settings that are read after the block's (FLOW_VARIANT), on make's command line.
+DESIGN_JSON := design.json
+FLOW_VARIANT :=
+export FLOW_VARIANT
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 # Kit cells of every threshold flavour at one corner
 kit_libs = $(foreach vt,LVT RVT SLVT,\
@@ -39,7 +43,7 @@ SENSOR_GDS := build/views/droop_sensor.gds
 PYTHON_EXE ?= /opt/eda/bin/python3
 
 SDC := constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
-FLOW_SETTINGS := flow/settings.tcl
+FLOW_SETTINGS := flow/settings.tcl $(FLOW_VARIANT) $(FLOW_VARIANT_SCRIPTS)
 TIMED_STAGE := $(SDC) $(FLOW_SETTINGS) $(LAYOUT_HOOKS) flow/scenes.tcl flow/wire_rc.tcl
 
 .PHONY: all synth floorplan scan place cts grt droute final gds route picture clock-check views views-check equiv scan-shift sensor-timing power-sources worst-paths test early check \
@@ -73,7 +77,7 @@ $(NETLIST): $(BUILD)/stamps/synth
 # Floorplan: outline, macros, taps, pins and power grid
 floorplan: $(BUILD)/1_floorplan.odb
 
-$(BUILD)/stamps/floorplan: $(NETLIST) $(SDC) $(FLOW_SETTINGS) flow/wire_rc.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl $(MACRO_LEFS) FORCE
+$(BUILD)/stamps/floorplan: $(NETLIST) $(SDC) $(FLOW_SETTINGS) flow/wire_rc.tcl flow/floorplan.tcl flow/macros.tcl flow/macro_common.tcl flow/macro_sensor.tcl flow/pins.tcl flow/power.tcl $(MACRO_LEFS) FORCE
 	$(call stamp,$(DIE_SIZE))
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/stamps/floorplan
@@ -334,6 +338,9 @@ early: $(BUILD)/3_place.odb
 
 check: $(BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py $(BUILD)/3_place.def
+
+routed-check: $(BUILD)/6_final.odb
+	python3 scripts/check_floorplan.py $(BUILD)/6_final.def
 
 # Whole sign-off of a fresh build, then the project's own checks. Every check runs, and any failure
 # fails the target. SIGNOFF_ARGS = --record renews runs/signoff.csv.

@@ -7,6 +7,8 @@ import re
 import sys
 
 SETTINGS = "flow/settings.tcl"
+# A derivative names its own settings, read after the block's, as the flow reads them
+VARIANT = os.environ.get("FLOW_VARIANT", "")
 ASPECT_TOLERANCE = 0.01
 UTILIZATION_TOLERANCE = 4.0
 SLVT_LIMIT_PCT = 28.0
@@ -30,14 +32,15 @@ class CheckError(Exception):
     pass
 
 
-def read_settings(path):
-    """Plain 'set name value' lines of the flow settings."""
+def read_settings(path, variant=""):
+    """Plain 'set name value' lines of the flow settings, then of a derivative's."""
     values = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
-            if match:
-                values[match.group(1)] = match.group(2).strip("{}")
+    for name in [path] + ([variant] if variant else []):
+        with open(name) as handle:
+            for line in handle:
+                match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
+                if match:
+                    values[match.group(1)] = match.group(2).strip("{}")
     for name in ("signal_layers", "clock_layers", "target_utilization", "aspect_ratio",
                  "sensor_centre", "sensor_keepout", "hold_buffers_per_pin"):
         if name not in values:
@@ -147,8 +150,8 @@ def main():
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     lefs = glob.glob(f"{flow_home}/platforms/asap7/lef/*.lef") + glob.glob("views/*.lef")
 
-    print(f"Reading {SETTINGS}", flush=True)
-    settings = read_settings(SETTINGS)
+    print(f"Reading {SETTINGS}" + (f" and {VARIANT}" if VARIANT else ""), flush=True)
+    settings = read_settings(SETTINGS, VARIANT)
     print("Reading LEF sizes", flush=True)
     sizes = read_lef_sizes(lefs)
     print(f"Reading {sys.argv[1]}", flush=True)
