@@ -14,11 +14,17 @@ include tools/tools.mk
 
 export FLOW_HOME THREADS
 
-# Sources, in the order of the design description. A derivative names its own description, its top and a file
-# of layout settings that are read after the block's (FLOW_VARIANT), on make's command line.
+# Sources, in the order of the design description. A derivative names its own description and top on make's
+# command line, with the file of layout settings that are read after the block's (FLOW_VARIANT) and the folder that
+# it lays out from (LAYOUT_ROOT), whose flow/ holds its settings and macro placement beside the block's scripts.
 DESIGN_JSON := design.json
 FLOW_VARIANT :=
+LAYOUT_ROOT :=
 export FLOW_VARIANT
+ifneq ($(LAYOUT_ROOT),)
+LAYOUT := cd $(LAYOUT_ROOT) && $(LAYOUT)
+endif
+IN_LAYOUT_ROOT := $(if $(LAYOUT_ROOT),cd $(LAYOUT_ROOT) &&)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 # Kit cells of every threshold flavour at one corner
@@ -77,7 +83,7 @@ $(NETLIST): $(BUILD)/stamps/synth
 # Floorplan: outline, macros, taps, pins and power grid
 floorplan: $(BUILD)/1_floorplan.odb
 
-$(BUILD)/stamps/floorplan: $(NETLIST) $(SDC) $(FLOW_SETTINGS) flow/wire_rc.tcl flow/floorplan.tcl flow/macros.tcl flow/macro_common.tcl flow/macro_sensor.tcl flow/pins.tcl flow/power.tcl $(MACRO_LEFS) FORCE
+$(BUILD)/stamps/floorplan: $(NETLIST) $(SDC) $(FLOW_SETTINGS) flow/wire_rc.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl $(MACRO_LEFS) FORCE
 	$(call stamp,$(DIE_SIZE))
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/stamps/floorplan
@@ -187,20 +193,21 @@ $(BUILD)/reports/6_final_clock_signoff.txt: $(BUILD)/6_final.odb $(CLOCK_SIGNOFF
 picture: $(BUILD)/place.png
 
 $(BUILD)/place.png: $(BUILD)/3_place.odb flow/picture.tcl
-	PICTURE_STAGE=3_place PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	$(IN_LAYOUT_ROOT) PICTURE_STAGE=3_place PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(THREADS) -no_init -no_splash -gui -exit flow/picture.tcl 2>&1 | tee $(BUILD)/logs/picture_place.log
 	@test -s $@ || { echo "no picture written"; exit 1; }
 
 $(BUILD)/route.png: $(BUILD)/6_final.odb flow/picture.tcl
-	PICTURE_STAGE=6_final PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	$(IN_LAYOUT_ROOT) PICTURE_STAGE=6_final PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(THREADS) -no_init -no_splash -gui -exit flow/picture.tcl 2>&1 | tee $(BUILD)/logs/picture_route.log
 	@test -s $@ || { echo "no picture written"; exit 1; }
 
 # Placeholder layout of the droop sensor
-$(BUILD)/stamps/sensor_gds: views/droop_sensor.lef scripts/droop_sensor_gds.py FORCE
+# Its stamp lies beside it, because the block and the derivative share it
+build/views/stamps/sensor_gds: views/droop_sensor.lef scripts/droop_sensor_gds.py FORCE
 	$(call stamp)
 
-$(SENSOR_GDS): $(BUILD)/stamps/sensor_gds
+$(SENSOR_GDS): build/views/stamps/sensor_gds
 	$(PYTHON_EXE) scripts/droop_sensor_gds.py
 
 # Hand-off views of the routed block. Each corner's timing model is written in a session of its own.
@@ -301,7 +308,7 @@ $(BUILD)/equiv/6_final.pass: $(BUILD)/stamps/equiv
 scan-shift: $(BUILD)/6_final.odb
 	python3 scripts/scan_balance.py $(BUILD)/scan_chains.txt
 	SIMULATOR="$(NETLIST_SIMULATOR)" python3 tests/scan/run_shift.py $(BUILD)/6_final.v $(BUILD)/scan_chains.txt \
-	  --build $(BUILD)/scan_shift
+	  --build $(BUILD)/scan_shift --top $(TOP)
 
 # Droop sensor interface timing in both modes at the slow and fast corners, on the parasitics of
 # the last whole sign-off run
@@ -385,3 +392,6 @@ clean:
 # ECO stages on the released database
 include eco/eco.mk
 include eco/handoff.mk
+
+# The four-engine derivative
+include x4/x4.mk

@@ -72,7 +72,7 @@ initialize_floorplan -site $site \
 source $platform/openRoad/make_tracks.tcl
 
 # Place the macros and the sensor's keep-out
-source $macro_script
+source flow/macros.tcl
 
 # Add taps after the macros, so that rows are cut around them
 tapcell -distance $tap_distance \

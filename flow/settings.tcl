@@ -39,7 +39,6 @@ set row_halo 1.08
 set tap_distance 25
 set sensor_keepout 4.0
 set sensor_centre {0.45 0.55}
-set macro_script flow/macros.tcl
 
 # Power grid, straps as {width spacing pitch offset}
 set rail_width 0.018
@@ -91,8 +90,3 @@ set signal_layers M2-M7
 set routing_adjustment 0.25
 set route_iterations 64
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-
-# A derivative's own settings, read after the block's so that they override them
-if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
-  source $::env(FLOW_VARIANT)
-}

@@ -27,6 +27,38 @@ step() {
 step "tools present" bash -c 'for tool in make python3 signoff openroad; do command -v $tool >/dev/null || { echo "missing $tool"; exit 1; }; done'
 
 step "reference model" python3 -m pytest -q model
+step "sensor placeholder layout" make build/views/droop_sensor.gds
+
+# Four-engine derivative, on eight threads of its own beside the block's six
+x4_steps() {
+  local x4=build/csi_engine_x4
+  passed=0
+  failed=0
+  step "derivative: patched copy" make x4-src
+  step "derivative: reference model of the copy" python3 -m pytest -q $x4/src/model
+  step "derivative: lock, design, bench, coverage and mutants" signoff run -j 8 signoff/csi_engine_x4.toml \
+    --only lock,design,bench,coverage,mutants --out build/signoff/csi_engine_x4.ci
+  step "derivative: synthesis" make x4-synth
+  step "derivative: floorplan and placement" make x4-place
+  step "derivative: placed picture" make x4-picture
+  step "derivative: early sign-off" signoff run -j 8 signoff/csi_engine_x4.toml --early $x4/3_place.def \
+    --out build/signoff/csi_engine_x4.early
+  step "derivative: floorplan check" make x4-check
+  step "derivative: scan balance" python3 scripts/scan_balance.py $x4/scan_chains.txt
+  step "derivative: clock tree" make x4-cts x4-clock-check
+  step "derivative: routing" make x4-route
+  step "derivative: routed floorplan check" make x4-routed-check
+  step "derivative: layout check" python3 scripts/check_layout.py $x4/reports/6_final_checks.txt \
+    --pending signoff/pending --name csi_engine_x4
+  step "derivative: equivalence of the routed netlist" make x4-equiv
+  step "derivative: scan shift of the routed netlist" make x4-scan-shift
+  step "derivative: alarm latency and four-state reset" make x4-sims
+  echo "derivative: $passed passed, $failed failed"
+}
+mkdir -p build
+x4_log=build/derivative_tests.log
+x4_steps > $x4_log 2>&1 &
+x4_pid=$!
 step "lock, design, bench, coverage and mutants" signoff run -j $threads signoff/csi_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/csi_engine.ci
 step "synthesis" make synth
 step "floorplan and placement" make place
@@ -59,6 +91,18 @@ step "ECO hand-off views and their read-back" make eco-views-check
 step "equivalence of the ECO's routed netlist" make eco-equiv
 step "ECO scan shift" make eco-scan-shift
 step "ECO alarm latency and four-state reset" make eco-sims
+
+# Join the derivative's steps
+echo "=== waiting for the derivative's steps"
+wait $x4_pid || true
+cat $x4_log
+if x4_counts=$(grep -E '^derivative: [0-9]+ passed, [0-9]+ failed$' $x4_log | tail -n 1); then
+  passed=$((passed + $(echo "$x4_counts" | awk '{print $2}')))
+  failed=$((failed + $(echo "$x4_counts" | awk '{print $4}')))
+else
+  echo "=== the derivative's steps ended without their counts"
+  failed=$((failed + 1))
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

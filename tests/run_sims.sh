@@ -13,6 +13,7 @@ SIMULATE=${SIMULATE:-tools/simulate.sh}
 DESIGN=${DESIGN:-design.json}
 BENCH=${BENCH:-tb}
 WORK=${WORK:-build/sims}
+TOP=${TOP:-csi_engine}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 KIT=$FLOW_HOME/platforms/asap7/verilog
 status=0
@@ -81,7 +82,16 @@ run() {
 run alarm_latency alarm_latency_tb "ALARM LATENCY PASS" +test=alarm +period_ns=0.833
 
 # Control outputs after a power-up from unknown state
-{ cat "$WORK/design.f"; echo tests/sim/reset_x_tb.sv; } > "$WORK/reset_x.f"
+reset_bench=tests/sim/reset_x_tb.sv
+if [ "$TOP" != csi_engine ]; then
+  reset_bench=$WORK/reset_x_tb.sv
+  sed "s/^  csi_engine dut (/  $TOP dut (/" tests/sim/reset_x_tb.sv > "$reset_bench"
+  if [ "$(grep -c "^  $TOP dut (" "$reset_bench")" != 1 ]; then
+    echo "FAIL: could not instantiate $TOP in the reset bench"
+    exit 1
+  fi
+fi
+{ cat "$WORK/design.f"; echo "$reset_bench"; } > "$WORK/reset_x.f"
 run reset_x reset_x_tb "RESET X PASS"
 
 exit $status

@@ -142,9 +142,10 @@ def write_chain_package(chains, path):
 
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist.")
-    parser.add_argument("netlist", help="placed or routed netlist of csi_engine")
+    parser.add_argument("netlist", help="placed or routed netlist of the block")
     parser.add_argument("chain_file", help="chain order written by scripts/scan_stitch.tcl")
     parser.add_argument("--build", default=str(ROOT / "build" / "dft" / "scan_shift"))
+    parser.add_argument("--top", default="csi_engine", help="module of the netlist, which the bench instantiates")
     parser.add_argument("--simulator", default=os.environ.get("SIMULATOR", ""),
                         help="simulator command; takes -f LIST --top TOP (default: $SIMULATOR)")
     arguments = parser.parse_args()
@@ -168,8 +169,8 @@ def main():
     # Check that every chained flop is in the netlist
     print(f"scan test: netlist {netlist}", flush=True)
     module, cells = netlist_cells(netlist)
-    if module != "csi_engine":
-        fail(f"netlist module is {module}, not csi_engine")
+    if module != arguments.top:
+        fail(f"netlist module is {module}, not {arguments.top}")
     missing = [flop[1] for flop_list in chains.values() for flop in flop_list if flop[1] not in cells]
     if missing:
         fail(f"{len(missing)} chained flops are not in the netlist, first {missing[0]}")
@@ -187,7 +188,14 @@ def main():
     sources = [package]
     sources += write_models(cell_types, build / "models")
     sources += macro_models(cell_types)
-    sources += [netlist.resolve(), Path(__file__).resolve().parent / "scan_shift_tb.sv"]
+    bench = Path(__file__).resolve().parent / "scan_shift_tb.sv"
+    if arguments.top != "csi_engine":
+        text = bench.read_text()
+        if text.count("  csi_engine dut (") != 1:
+            fail(f"{bench} does not instantiate csi_engine exactly once")
+        bench = build / "scan_shift_tb.sv"
+        bench.write_text(text.replace("  csi_engine dut (", f"  {arguments.top} dut ("))
+    sources += [netlist.resolve(), bench]
     file_list = build / "files.f"
     file_list.write_text("".join(f"{path}\n" for path in sources))
 

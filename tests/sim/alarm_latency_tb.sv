@@ -13,7 +13,7 @@ module alarm_latency_tb;
   logic       sensor_alarm_before = 1'b0;
   bit         measuring = 1'b0;
   bit         issued_at_rise = 1'b0;
-  logic [2:0] engines_at_rise = '0;
+  logic [4:0] engines_at_rise = '0;
   realtime    rise_time = 0.0;
   int         edge_count = 0;
   int         last_issue = 0;
