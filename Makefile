@@ -22,7 +22,7 @@ FLOW_VARIANT :=
 LAYOUT_ROOT :=
 export FLOW_VARIANT
 ifneq ($(LAYOUT_ROOT),)
-LAYOUT := cd $(LAYOUT_ROOT) && $(LAYOUT)
+LAYOUT := env --chdir=$(LAYOUT_ROOT) $(LAYOUT)
 endif
 IN_LAYOUT_ROOT := $(if $(LAYOUT_ROOT),cd $(LAYOUT_ROOT) &&)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -321,6 +321,14 @@ sensor-timing: $(BUILD)/6_final.odb
 	  SENSOR_REPORT=$(BUILD)/reports/sensor_timing_$${mode}_$$corner.txt \
 	  $(LAYOUT) scripts/sensor_timing.tcl || exit 1; \
 	done; done
+
+# Snapshot read crossbar timing at the slow corner, on the parasitics of the last whole sign-off run
+.PHONY: crossbar-timing
+crossbar-timing: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/reports
+	CROSSBAR_LIBS="$(SLOW_LIBS)" CROSSBAR_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" CROSSBAR_SPEF=$(SENSOR_SPEF_DIR)/SS.spef \
+	  CROSSBAR_DEF=$(BUILD)/6_final.def CROSSBAR_REPORT=$(BUILD)/reports/crossbar_timing.txt \
+	  $(LAYOUT) scripts/crossbar_timing.tcl
 
 # Feed points of the IR check under the package bumps, which follow the routed M9 straps
 power-sources: $(BUILD)/6_final.odb
