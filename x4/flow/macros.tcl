@@ -62,15 +62,17 @@ set columns [list \
   [list [expr {$core_x1 - 2 * $bank_width - $bank_channel}] MY floor] \
   [list [expr {$core_x1 - $bank_width}] R0 floor]]
 puts "Snapshot banks"
+set column_x {}
 dict for {bank inst} $banks {
   lassign [lindex $columns [expr {$bank / 4}]] x orientation round
   set row [expr {3 - $bank % 4}]
-  put_macro $inst $x [expr {$core_y0 + $row * ($bank_height + $bank_gap)}] $orientation $round
+  lassign [put_macro $inst $x [expr {$core_y0 + $row * ($bank_height + $bank_gap)}] $orientation $round] x
+  dict set column_x [expr {$bank / 4}] $x
 }
 
-# Central region
-set centre_x0 [expr {$core_x0 + 2 * $bank_width + $bank_channel + $macro_clearance}]
-set centre_x1 [expr {$core_x1 - 2 * $bank_width - $bank_channel - $macro_clearance}]
+# Central region, measured from the snapped inner columns
+set centre_x0 [expr {[dict get $column_x 1] + $bank_width + $macro_clearance}]
+set centre_x1 [expr {[dict get $column_x 2] - $macro_clearance}]
 
 # Codebook pairs against the inner bank columns, at the heights in the engine rows. Engines 0 and 2 take the west
 # side and engines 1 and 3 the east side, each pair with its pins facing the die centre, so the four engines stand
@@ -89,22 +91,26 @@ dict for {key inst} $codebooks {
   if {$engine % 2 == 0} {
     set x $centre_x0
     set orientation MY
+    set round ceil
   } else {
     set x [expr {$centre_x1 - $codebook_width}]
     set orientation R0
+    set round floor
   }
   if {$half eq "pong"} {
     set y [expr {$y + $codebook_height + $codebook_gap}]
   }
-  put_macro $inst $x $y $orientation
+  put_macro $inst $x $y $orientation $round
 }
 
-# Job and state SRAMs at the north edge, west of the centre, near the descriptor pins
+# Job and state SRAMs west of the centre, near the descriptor pins. They draw the most current for their size, so
+# the pair is centred on the last bump row where a VSS bump meets a VDD bump, rather than at the north edge.
 set scheduler [find_macros {u_csi_sched\.u_(\w+)_ram\.u_macro}]
 lassign [macro_size [dict get $scheduler job]] job_width job_height
-set x [expr {$centre_x0 + $north_sram_offset}]
+lassign $scheduler_sram_centre centre_x centre_y
+set x [expr {$centre_x - $job_width / 2}]
 puts "Scheduler SRAMs"
-lassign [put_macro [dict get $scheduler job] $x [expr {$core_y1 - $job_height}] MY] x y
+lassign [put_macro [dict get $scheduler job] $x [expr {$centre_y + $codebook_gap / 2}] MY] x y
 put_macro [dict get $scheduler state] $x [expr {$y - $job_height - $codebook_gap}] MY
 
 # Report buffers at the north edge, east of the centre, near the report pins
