@@ -296,12 +296,12 @@ equiv: $(BUILD)/equiv/6_final.pass
 
 $(BUILD)/6_final.v: $(BUILD)/6_final.odb ;
 
-$(BUILD)/stamps/equiv: $(BUILD)/6_final.v $(NETLIST) $(RTL) design.json $(SLOW_LIBS) $(EQUIVALENCE_SCRIPT) FORCE
+$(BUILD)/stamps/equiv: $(BUILD)/6_final.v $(NETLIST) $(RTL) $(DESIGN_JSON) $(SLOW_LIBS) $(EQUIVALENCE_SCRIPT) FORCE
 	$(call stamp,$(EQUIVALENCE_ARGS))
 
 $(BUILD)/equiv/6_final.pass: $(BUILD)/stamps/equiv
 	@mkdir -p $(BUILD)/logs
-	$(CHECK_EQUIVALENCE) --netlist $(BUILD)/6_final.v --through $(NETLIST) --work $(BUILD)/equiv/6_final \
+	$(CHECK_EQUIVALENCE) --design $(DESIGN_JSON) --netlist $(BUILD)/6_final.v --through $(NETLIST) --work $(BUILD)/equiv/6_final \
 	  $(EQUIVALENCE_ARGS) --record $@ 2>&1 | tee $(BUILD)/logs/equiv.log
 
 # Scan shift through every chain of the routed netlist

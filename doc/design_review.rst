@@ -282,3 +282,90 @@ E4 are the ECO's sign-off runs in *ECO 1 runs*.
      - Listed in *Batura-CSI verification* under release 1.1.
      - Bench runs ``test=reset_core``, ``test=reset_ring``, ``test=alarm`` and
        ``test=ring`` of the ECO configuration.
+
+Four-engine derivative
+======================
+
+The plan of ``csi_engine_x4`` was checked in the same way, from the statement of work, the
+specification and the derivative's floorplan settings, macro placement script and placed
+picture alone, after its first placement. Rows D1 to D9 are its findings. Runs X1 and X2 are
+the derivative's runs in *Four-engine derivative runs*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - D1
+     - The plan said that the derivative's limits equal the block's, which would include the
+       block's die area of 46,278 um2, against the derivative's 49,646 um2. It also said
+       that the chip could place either block in the same slot, though the east edge moves
+       out 9.07 um, the north edge 6.48 um and ``clk`` 4.54 um east.
+     - Serious
+     - The derivative's locked limits hold no die area until its outline joins them at RTL
+       freeze, and the plan now says so and gives the outline for that goal. The sentence on
+       the slot now says that the pins keep their edges, order and shares of each edge, with
+       the offsets of ``clk`` and the west pins.
+     - Lock check of the derivative's configuration, and the pin-side checks of
+       ``make x4-check`` (runs X1, X2).
+   * - D2
+     - Stage 4 of the crossbar was said to fill a cycle with about 100 um of wire, while
+       an engine row is 189 um or more from the far banks' output registers, and stage 1
+       has the same reach with no figure given.
+     - Moderate
+     - The routed worst paths of stages 1 and 4 of each engine are measured on sign-off's
+       parasitics and given in the plan: at least 171 ps and 124 ps of slack over up to
+       105 um and 181 um (run X1). The block's sentence on 100 um is corrected. An 8-to-1
+       select inside each pin channel is not needed.
+     - ``make x4-crossbar-timing`` (runs X1, X2).
+   * - D3
+     - The sum SRAMs faced each other across 8.5 um channels that hold logic, below the
+       14 um a row needs for tap cells, and the pin-room check passed them.
+     - Moderate
+     - The derivative's sum channels are 15.4 um. The released block keeps its frozen
+       floorplan, whose placement and routing checks passed.
+     - Macro placement of run X2, and the sign-off placement check.
+   * - D4
+     - The west codebook pairs stood 3.58 um from the inner bank column, against the 4 um
+       clearance, because the middle region was computed before the columns were snapped.
+     - Minor
+     - The middle region is measured from the snapped columns, and the west pairs snap
+       away from them: 4.016 um on both sides.
+     - Macro placement of run X2.
+   * - D5
+     - The outline rounds both sides to the nearest step, down here, so the cells take
+       62.2% of the core before repair instead of 62%.
+     - Minor
+     - None: the derivative keeps the block's rule, as the derivative was asked to. The
+       routed utilization, 62.6%, lies within the floorplan check's tolerance.
+     - ``make x4-check`` and ``make x4-routed-check`` (run X2).
+   * - D6
+     - The cell ceiling of 178,000 is twice 89,000, while the statement of work estimates
+       about 82,000 placed cells for the 32-SRAM configuration, which gives 164,000.
+     - Minor
+     - The ceiling is a locked limit and is kept. It is looser than the statement of work's
+       rule, which the open items list. The derivative's routed count, 97,548, meets both.
+     - Size check of sign-off (run X2).
+   * - D7
+     - The plan gave each engine its own copy of stages 1 to 4, which contradicts one
+       macro and one output register for each bank.
+     - Minor
+     - Stages 1 to 3 belong to the banks. Each engine has its own bank-number pipeline and
+       its own stage-4 select, as the plan now says.
+     - The RTL read assertions, in every bench run.
+   * - D8
+     - The plan called +28.6 ps the block's worst path, while the ECO section gives
+       +17.3 ps on another path.
+     - Minor
+     - The figure is the derivative's at placement, and the plan now names run X1.
+     - Run X1.
+   * - D9
+     - With four engines ENGINE_SPAN reaches 2^32 after about 0.9 s, not the 1.2 s that
+       the interface gives for three.
+     - Minor
+     - The plan gives the derivative's figure.
+     - Bench run ``test=workload``, which measures over 67 units.

@@ -308,8 +308,9 @@ holds each read to it.
 
 Stage 3 leaves 833 - 240 - 25 = 568 ps, before setup and derate, for the wire from
 the macro pins to the output register. Stage 4 carries a 64-bit 16-to-1 select and
-about 100 um of wire, which fills a cycle at the slow corner, so nothing else is
-placed on it.
+the wire from the pin channel to the engine, so nothing else is placed on it. The
+four-engine derivative measures up to 181 um on this stage with 124 ps of slack left
+(see Snapshot read crossbar below).
 
 Engine arithmetic
 =================
@@ -974,3 +975,324 @@ fill in any figure.
 
 Every target of the block still holds for the ECO'd block, measured by the sign-off
 command or the project's own scripts as at release 1.0.
+
+Four-engine derivative
+======================
+
+``csi_engine_x4`` is the planned configuration of the statement of work: release 1.1's
+function with four matrix engines and 32 SRAMs, as a block of its own with its own
+outline. Its ports, clocks, modes and pin order are those of ``csi_engine``, on the
+same edges in the same order, so that the chip team can place either configuration
+with the same routing to its neighbours. The pins keep their spans as shares of each
+edge, so they lie further out on the larger outline: ``clk`` is at 122.256 um on the
+north edge instead of 117.72 um, and the middle of the west pins is 3.24 um higher.
+Its locked limits are the block's timing, IR, layer and power limits with a cell
+ceiling of its own, 178,000. They hold no die area until the outline below joins them
+as a goal.
+
+Sources
+-------
+
+The derivative is built from the released sources with release 1.1's patches and two
+of its own, applied in name order by ``make x4-src`` into ``build/csi_engine_x4/src``.
+Every unit keeps its single source, and releases 1.0 and 1.1 build as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Patch
+     - Changes
+   * - ``x4/patches/40-four-engines.patch``
+     - The top becomes ``csi_engine_x4`` with ``NUM_ENGINES = 4``, and the testbench
+       instantiates it.
+   * - ``x4/patches/45-cases.patch``
+     - The ingest case pairs the banks that two engines read together. With four
+       engines the bank stride B is 4, which is even, so the block's pairing would leave
+       the odd subbands out.
+   * - ``x4/patches/50-bench.patch``
+     - The testbench checks that all four engines finish units, and ends the two resets
+       far apart. *Batura-CSI verification* describes both.
+
+The flow targets of the block run for the derivative with an ``x4-`` prefix
+(``make x4-synth``, ``x4-place``, ``x4-route`` and so on). The block's flow scripts
+stay as released, and the derivative lays out from ``build/csi_engine_x4/root``, a
+folder whose ``flow/`` links them. There ``settings.tcl`` reads the block's
+settings and then ``x4/flow/settings.tcl``, which names the top and the build folder
+and holds the derivative's floorplan settings, and ``macros.tcl`` is
+``x4/flow/macros.tcl``, the derivative's macro placement. The derivative's layout runs
+with eight threads, so that its runs repeat.
+
+Memories and engines
+--------------------
+
+With Ne = 4 the rotation has D = 8 cycles and B = 4 banks. Engine ``e`` works 8e
+cycles ahead of engine 0 and 4e banks on, the shortest gap between reads of one bank
+is 72 cycles, and the engines give at most one metric every 8 cycles. The bank write
+queues keep their depth of four, because the gap is above the 70 cycles on which the
+depth was derived.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 20 40
+
+   * - Use
+     - Count
+     - Macro
+     - Placement
+   * - Snapshot banks
+     - 16
+     - fakeram_256x64
+     - Four columns of four, two on each side
+   * - Codebook, ping and pong
+     - 8
+     - fakeram7_128x64
+     - One pair for each engine, against the inner bank columns
+   * - Candidate sums
+     - 4
+     - fakeram7_256x32
+     - Row at the middle of the south side, with 15.4 um channels
+   * - Job descriptors, report state
+     - 2
+     - fakeram7_64x28
+     - West of the centre, on the last bump row
+   * - Report buffer, ping and pong
+     - 2
+     - fakeram_32x46
+     - North edge, east of the centre
+
+The 32 SRAMs cover 15,841 um2, and the sensor adds 60 um2. With four busy engines
+ENGINE_SPAN grows by up to four a cycle and reaches 2^32 after about 0.9 s, so a
+throughput measurement on the derivative must be shorter than that.
+
+Snapshot read crossbar
+----------------------
+
+The read pipeline is the block's, with four readers. Stages 1 to 3 belong to the
+banks: each bank has one request register, one macro and one output register,
+shared by all engines. Each engine has its own bank-number pipeline in ``snap_store``,
+which follows its read down to a one-hot select at stage 3, and its own stage 4, a
+64-bit AND-OR of the 16 bank output registers under that select. Each bank output
+register therefore drives four selects, one for each engine. No bank is read by two
+engines in one cycle, so the latency stays four cycles with no conflict, and the RTL
+assertions of the block hold each read of each engine to it.
+
+Stages 1 and 4 carry the crossbar's wires, from the engine's address register to
+the bank request registers in a pin channel, and from the bank output registers
+back across the die to the engine's operand register. The table gives each engine's
+worst path of each stage on the routed layout of run X2, with sign-off's parasitics
+at the slow corner (``make x4-crossbar-timing``), and the distance between the two
+registers. Both stages keep at least 98 ps of slack, so the crossbar needs no extra
+pipeline stage. The derivative's worst path between core registers, in an engine's
+power stage, has 45.6 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - Stage 1 slack
+     - Distance
+     - Stage 4 slack
+     - Distance
+   * - 0
+     - 166.2 ps
+     - 69.1 um
+     - 106.6 ps
+     - 114.5 um
+   * - 1
+     - 141.2 ps
+     - 71.5 um
+     - 117.6 ps
+     - 31.2 um
+   * - 2
+     - 139.5 ps
+     - 69.0 um
+     - 98.8 ps
+     - 113.1 um
+   * - 3
+     - 171.3 ps
+     - 70.1 um
+     - 126.4 ps
+     - 105.8 um
+
+On run X1, with the scheduler's SRAMs at the north edge, stage 4 reached 181 um
+between the two registers with 144 ps of slack, so the slack follows the logic
+around the path more than the distance.
+
+Alarm fan-out
+-------------
+
+The alarm keeps the block's three edges. ``droop_if`` registers the sensor's alarm
+beside the sensor at edge 1, and each of the four engines registers its own copy on
+the ungated clock at edge 2, so the register beside the sensor drives four flops
+(and the statistics counter). From edge 3 no engine issues a read. At placement the
+four copies stand together 28 to 47 um from the sensor's centre, so the fan-out
+wire is short and the long wire is the one from each copy to its engine's issue
+control, inside the next cycle. The worst path into a copy has 316 ps of slack at
+placement. The alarm latency simulation of the block runs on the derivative's
+netlist too.
+
+Clock tree
+----------
+
+The tree has the block's structure: the core clock enters at the centre of the north
+edge, a trunk runs down the centre on M7, and the leaves are clustered. Its sinks are
+every flop, the 32 SRAM clock pins and the sensor's clock pin. The SRAMs hang on the
+register tree, and none is gated. The sensor pin is balanced like any other sink,
+because its Liberty view holds its 60 ps of internal insertion. There are six clock
+gates, one in each engine and one each in ``csi_reduce`` and ``rpt_format``. The
+insertion limit of 380 ps and the skew limit of 60 ps apply over all of them. On run X2
+with sign-off's parasitics the tree reaches 19,057 sinks with at most 307.2 ps of late
+insertion and 48.0 ps of late skew at SS (``make x4-clock-insertion``). The latest sink is
+a sum SRAM and the earliest a flop of the report output register, so the skew is above
+the block's 45 ps target and inside the limit.
+
+Power and IR drop
+-----------------
+
+The grid is the block's. The statement of work's assumption for the SRAMs is
+16 x 3 mW + 16 x 1.5 mW = 72 mW, and 0.5 mW for the sensor. The Liberty views give
+each SRAM 3.4 mW at 1.2 GHz, 108 mW for all 32, which is above the assumption, so as
+in the block no SRAM power is added on top of the views, and the sensor's 0.5 mW is
+added in the IR analysis. The IR limit is 2% on each rail, at the sensor's pins too,
+and the feed points are the block's bump pattern over the derivative's outline: 30 VDD
+and 25 VSS bumps, the same rows 43.2 um apart from 10.8 um up. On run X2, at 158.4 mW,
+the drop is 1.76% on VDD at the report-state SRAM and 1.54% on VSS at a report buffer,
+and 0.72% and 0.82% at the sensor's pins.
+
+Scan
+----
+
+All flops except the synchronizer flops are scan flops on 16 chains, stitched by
+location after global placement, with the longest at most 10% longer than the
+shortest. The synthesized netlist has 19,438 scan flops, about 1,215 a chain.
+
+Outline
+-------
+
+The outline is derived by the block's rule from the derivative's synthesized netlist,
+at 62% utilization, 1.2 wide by 1 high, with the core 2.16 um inside the die edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Standard cells after synthesis (85,216 cells)
+     - 11,260.8 um2
+   * - Scan flops swapped in (19,438 flops)
+     - 1,417.0 um2
+   * - Repair allowance, 10% of the cells
+     - 1,126.1 um2
+   * - Macros (32 SRAMs and the sensor)
+     - 15,901.3 um2
+   * - Core area, 29,705.2 / 0.62
+     - 47,911 um2
+   * - Die, rounded to 0.432 um across and 2.16 um up
+     - 244.512 x 203.040 um
+
+The die area is 49,645.7 um2. Rounding to the nearest step, the block's rule, leaves
+the core at 47,731 um2, 0.4% under the derived core area, so the cells take 62.2% of it
+before repair. Placement reached 61.5% utilization and routing 62.6% (run X2). The
+outline is frozen at 244.512 x 203.040 um in ``x4/flow/settings.tcl``, and is the
+figure for the die area goal: 49,646 um2.
+
+Floorplan
+---------
+
+The derivative's floorplan starts from its data flow. Beats arrive on the west edge
+and are written into all 16 banks, and every engine reads every bank in turn, so the
+banks keep the block's four columns of four, two on each side of the engines, with
+the bank request and output registers in the 15 um pin channels. An engine's
+furthest bank is then about the same distance away whichever side the engine is on.
+
+The four engines take the middle region in two rows of two. Engines 0 and 1 form
+the north row and engines 2 and 3 the south row. Each engine's codebook pair is
+stacked 4 um from the back of an inner bank column, centred at 72% of the core height
+for the north row and 28% for the south row, with its pins facing the die centre:
+engines 0 and 2 on the west side and engines 1 and 3 on the east side. In the block
+the pairs stood at the corners of the middle region, so an engine there was a whole
+column height from the banks at the far end of the columns. An engine row at 72% or
+28% of the height is at most three quarters of a column height from any bank. The
+corners are left to the scheduler's SRAMs and the report buffers in the north, near
+their pins, and to the sum SRAMs, which keep their row at the middle of the south
+side, lifted 10.8 um for the ring node. The sum SRAMs face each other across 15.4 um
+channels, because the logic in those channels needs rows long enough for tap cells.
+
+The job and report-state SRAMs draw 3.4 mW each on 88 um2, the densest load of the
+block. They stand as a pair west of the centre, centred on the last row of the assumed
+bumps (183.6 um up) where a VSS bump meets a VDD bump, with their pins facing east. At
+the north edge, where the block has them, they were 19 um beyond the last bump row on
+this taller outline and between two VDD bumps, and the VDD drop reached 2.11% at the
+job SRAM (run X1).
+
+The sensor's site, 45% of the width and 55% of the height (110.0 um and 111.7 um
+from the south-west corner), lies between the two engine rows and just west of the
+centre line. With its 4 um keep-out it blocks 18 x 14 um on M1 and the placement
+rows, and M2 to M4 over the sensor itself. The engines therefore stand around it
+rather than being split by it, the four alarm copies are about equally far from it,
+and the sensor sits where the engines' current is drawn. Crossbar wires cross the
+keep-out on M5 and above.
+
+At placement the placer put engines 1 and 3 beside their codebook pairs on the east
+side. Engines 0 and 2 lie in the centre column, east of their pairs, because the
+scheduler, the reduction and the ring node fill the west part of the middle region.
+Their codebook read paths are longer than the east engines', with 252 ps and 259 ps
+of slack at placement against 299 ps and 352 ps, all far above the multiplier path.
+
+The clock enters at the centre of the north edge, between the scheduler's SRAMs and
+the report buffers, and the pins keep the block's edges and order. The M7 power straps
+are offset by half their pitch from the block's, because on this outline a strap pair
+ran beside the clock trunk on the centre line and the router bent the trunk around it
+(run X1).
+
+First pass and RTL freeze
+-------------------------
+
+The derivative's RTL is frozen at its first full pass: the released RTL with release 1.1's
+RTL patch and ``x4/patches/40-four-engines.patch``, which changes only the top's name and
+engine count. No path of the derivative's sources needed work, so any later RTL change
+needs a reason from a report, a review or a failing test. The outline is frozen with it
+at 244.512 x 203.040 um, a die area of 49,646 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run X1
+     - Run X2
+   * - Synthesized cells
+     - 85,249 (85,216 standard)
+     - the same netlist
+   * - Placed cells, after repair
+     - 91,650
+     - 91,733
+   * - Setup at placement (SS)
+     - +28.6 ps
+     - +16.3 ps
+   * - Routed cells
+     - 97,840
+     - 97,548
+   * - Setup, func SS (sign-off)
+     - +9.8 ps
+     - +17.9 ps
+   * - Hold, FF (sign-off)
+     - +12.2 ps
+     - +12.0 ps
+   * - Static IR drop, VDD and VSS
+     - 2.11% and 1.72%
+     - 1.76% and 1.54%
+   * - Router markers
+     - 4
+     - 0
+   * - Sign-off
+     - FAIL (routing, ir, lock, record)
+     - PASS, 28 checks
+
+The worst setup path of both runs is the block's: the idle ``scan_in`` port in func into a
+ring-node scan flop, behind the hold buffers that shift-mode repair puts on it
+(``scan_in[6]`` to ``config_hold[109]`` in X2). The runs are recorded in *Four-engine
+derivative runs*.
+

@@ -223,3 +223,61 @@ The sign-off mutants check on the patched copy caught 28 of 30 mutants in the de
 19 of 20 in control logic, one of them in ``droop_stats``, and the coverage check reached 99.7%
 of lines (1,791 of 1,796) and 99.8% of branches (797 of 799) (run E5). The survivors are those
 of release 1.0 listed above, with the same reasons.
+
+Four-engine derivative
+======================
+
+The derivative is verified on the copy that ``make x4-src`` builds, with the twelve bench runs of
+release 1.1. The case generator takes the engine count from the copy's top, so every expected
+result is the model's for four engines. Two changes come with the derivative's bench patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - Checks added for the derivative
+   * - ``test=workload``
+     - UNITS_DONE and ENGINE_SPAN are read after 1, 2, 4, 8 and 12 unit periods from the
+       first accepted job. With W the core cycles from that job to the ring edge that takes
+       the read's last word, three engines can finish at most 3 x floor(W/512) units and add
+       at most 3 x W cycles of span, because no unit ends within 512 cycles of its job and an
+       engine adds at most one span cycle a cycle. Both readings must exceed those bounds, so
+       all four engines must have finished units. The run prints each reading and its rate.
+   * - ``test=reset_core``
+     - Two more power-ups with the core and ring resets ending about 3,000 core cycles
+       apart, core first and then ring first. In the first, a snapshot and a trigger are
+       offered from the first core cycle after ``rst_n`` is released and nothing transfers
+       until the ring reset ends, a ring word sent during the ring reset is dropped without
+       upsetting the framing, and reads in the first ring cycles that take words return the
+       reset values, the completed snapshot and the model's report. In the second, the ring
+       registers and unmapped addresses are read back while the core is still in reset, and
+       a beat and a trigger in the core's first cycle give the model's drop count and an
+       omitted report against the reset CPU total. A monitor fails any ``ce_ready`` or
+       ``desc_ready`` while the ring reset is held after a power-up.
+
+The four-engine check was seen to fail on a copy with three engines, whose workload fails at
+the first reading ("UNITS_DONE 3 after 812 cycles is within what 3 engines can end (3)") while
+the other eleven runs pass. Three engines meet the bound exactly at every reading, so it is
+tight. The reset case was seen to fail on copies with ``ce_ready`` no longer gated by the
+configuration copies, and with the ring node's frame phase not reset by the ring reset.
+
+Status reads in the first ring cycles after the later reset ends are not checked, because the
+interface leaves them undefined until the first status transfer lands ten ring cycles after
+it. A ring write made while the core reset is held reaches the core copies only when a later
+transfer carries it, which the interface does not state either way, so the case has no check.
+The interface gives no bound on how soon the ready outputs rise after the later reset, and
+the bench keeps only a hang guard of 400 cycles.
+
+The sustained workload gives the same candidate figure as the three-engine block, 512 engine
+cycles a candidate over 67 units, with 34,304 cycles of ENGINE_SPAN in both. Four engines
+finish 7.81 units every 1,000 cycles, against 5.86 for the three-engine block, from the
+figure and the engine count, and 7.17 against 5.63 from the first job to the last report. The
+derivative's bench, coverage and mutants ran on the sign-off command: 12 runs pass, coverage
+99.7% of lines and 99.7% of branches, mutants 28 of 30 and 19 of 20. The three survivors are
+listed above for release 1.0: the acknowledge synchronizer's first stage, the scheduler's issue
+run counter and an engine's ``magnitude_valid``, with the same reasons.
+
+The project's own simulations run on the derivative too (``make x4-sims``): the alarm latency
+is 3 cycles over 27 alarms with reads in flight, and no control output is unknown after a
+power-up from an unknown state.

@@ -1,0 +1,120 @@
+===========================
+Four-engine derivative runs
+===========================
+
+The derivative ``csi_engine_x4`` was synthesized, placed and taken to GDS on one machine, and
+two whole sign-off runs of ``signoff/csi_engine_x4.toml`` decided its first pass. Each run's
+layout is the full flow from the floorplan (``make x4-route``, about four minutes on eight
+threads), and each sign-off took about 24 minutes with eight jobs.
+
+Trial synthesis and placement
+=============================
+
+The patched copy with four engines synthesized to 85,249 cells: 85,216 standard cells, of
+which 19,456 are registers, and the 32 SRAMs and the sensor. The derivative's estimate is
+89,000 cells, so synthesis came 4.2% under it, and 10,744 cells over release 1.0's 74,472
+with three engines. The synthesis estimate missed the clock by 3.7% on ideal clocks and
+fan-out wires, on a port path from the core reset synchronizer to ``desc_ready``, which is
+timed from the mean clock arrival once the tree is built.
+
+Placement with the scan flops swapped in, the clock gates, 5% OCV and the uncertainties gave
+91,650 cells at 61.5% utilization and +28.6 ps of setup at SS, inside engine 1's multiplier
+(``weight`` to ``product_ii``). The crossbar's stage-4 paths had 108 to 150 ps, the codebook
+reads 252 to 352 ps and the alarm copies 316 ps, so no path of the derivative's sources needed
+work before routing.
+
+Sign-off runs
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 80
+
+   * - Run
+     - Verdict
+     - Cause and fix
+   * - X1
+     - FAIL
+     - The first full pass, with the outline derived from the netlist and the scheduler's
+       SRAMs at the north edge. 25 checks passed, setup +9.8 ps and hold +12.2 ps.
+       ``ir``: "drop/VDD: 2.1089 % (at most 2), 14.8 mV at u_csi_sched.u_job_ram.u_macro
+       (73.843, 197.52)". On this outline the north edge is 19.4 um beyond the last bump
+       row (the block's: 13 um), and the job SRAM stood between two VDD bumps. ``routing``:
+       "rules/Rect_Only/M7: 4 ... clock_root_out at 122.624 126.288 um". The trunk ran on the
+       M7 track next to a strap pair that lies on this outline's centre line, and the
+       router bent it around the pair's vias. ``lock``: the layout had been made through
+       edits to the block's flow scripts, which are held as released; the derivative now
+       lays out from a folder of its own with those scripts unchanged. ``record``: no row.
+   * - X2
+     - PASS
+     - With ``--record``. The job and state SRAMs stand on the last bump row where a VSS
+       bump meets a VDD bump, the M7 straps move by half their pitch, the outline is frozen,
+       and the review's floorplan findings are fixed (sum channels of 15.4 um, 4 um beside
+       the codebook pairs). 28 checks passed: setup +17.9 ps (func SS), hold +12.0 ps (FF),
+       IR 1.76% and 1.54%, no router marker, no deck violation in the sampled windows,
+       LVS clean, 97,548 cells at 62.6% utilization, 158.4 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - X1
+     - X2
+     - Limit or target
+   * - Setup, func SS
+     - +9.8 ps
+     - +17.9 ps
+     - >= 0
+   * - Hold, FF, both modes
+     - +12.2 ps
+     - +12.0 ps
+     - >= 0
+   * - VDD and VSS drop
+     - 2.11%, 1.72%
+     - 1.76%, 1.54%
+     - 2%
+   * - Sensor pins, VDD and VSS
+     - 0.66%, 0.75%
+     - 0.72%, 0.82%
+     - 2%
+   * - Router markers
+     - 4
+     - 0
+     - 0
+   * - Clock skew over registers (sign-off)
+     - 41.0 ps
+     - 43.6 ps
+     - 60 ps
+   * - Power
+     - 158.8 mW
+     - 158.4 mW
+     -
+   * - Crossbar stage 4, worst engine
+     - 123.6 ps
+     - 98.8 ps
+     - >= 0
+
+Project checks on X2
+====================
+
+Each ran on the routed block of X2 and, where timing is involved, on the parasitics of its
+sign-off run.
+
+* Floorplan check on the placed and the routed DEF: 19 of 19 passed, utilization 61.5% and
+  62.6%, SLVT 5.4% placed, pins on their edges, M7 the top signal layer.
+* Scan balance and shift: 16 chains of 1,214 and 1,215 flops, and the shift simulation of the
+  routed netlist passes through every chain.
+* Clock insertion and skew over every flop, SRAM and the sensor pin, at SS: at most 307.2 ps
+  late insertion and 48.0 ps late skew; at FF 207.8 ps and 40.5 ps
+  (``clock_report_x4.txt``).
+* IR at the sensor pins: 0.72% (VDD) and 0.82% (VSS).
+* Sensor interface in both modes: input hold at least 16.4 ps (FF), setup at least 530.8 ps
+  (SS); output hold at least 65.3 ps (``sensor_timing_x4.txt``).
+* Alarm latency on the derivative's RTL: 3 cycles over 27 alarms with reads in flight, and
+  no control output unknown after a power-up from unknown state (``make x4-sims``).
+* Crossbar timing: stage 1 at least 139.5 ps and stage 4 at least 98.8 ps over the four
+  engines (``make x4-crossbar-timing``).
+
+Not run on the derivative: the hand-off views and their read-back, which come with its
+release.
