@@ -1119,6 +1119,17 @@ On run X1, with the scheduler's SRAMs at the north edge, stage 4 reached 181 um
 between the two registers with 144 ps of slack, so the slack follows the logic
 around the path more than the distance.
 
+Throughput
+----------
+
+The derivative keeps the block's figure: the sustained workload measures 512 engine
+cycles a candidate on both, over the same 67 units and 34,304 cycles of ENGINE_SPAN, so
+no engine idles between its first and last issue in either. The candidate rate grows
+with the engine count. Four engines finish 7.81 units every 1,000 core cycles against
+5.86 for the three-engine block (the engine count divided by 512 cycles), and from the
+workload's first job to its last report the bench measures 7.17 against 5.63, which
+includes the start and the drain.
+
 Alarm fan-out
 -------------
 
