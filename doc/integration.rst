@@ -24,6 +24,13 @@ a few figures. On E5's sign-off parasitics the ``clk`` insertion at SS is 221.9,
 (``runs/clock_report_eco1.txt``), the static IR drop is 1.77% on ``VDD`` and 1.72% on
 ``VSS``, and the sensor interface's worst hold margin is 14.9 ps (``runs/sensor_timing_eco1.txt``).
 
+The four-engine derivative ``csi_engine_x4`` is not released, and these notes don't cover it
+yet. Its ports and pin order are this block's, on the same edges, at 244.512 x 203.040 um
+(``build/csi_engine_x4/pin_order.txt`` after ``make x4-floorplan``), and its clock figures
+differ: on its sign-off run X2 the ``clk`` insertion at SS is 238.4, 268.8 and 285.5 ps (min,
+mean and max), late at most 307.2 ps with 48.0 ps of skew (``runs/clock_report_x4.txt``). Its
+hand-off views come with its release.
+
 Clocks
 ======
 
