@@ -50,6 +50,8 @@ x4_steps() {
   step "derivative: routed floorplan check" make x4-routed-check
   step "derivative: layout check" python3 scripts/check_layout.py $x4/reports/6_final_checks.txt \
     --pending signoff/pending --name csi_engine_x4
+  step "derivative: IR feed points match the routed straps" bash -c "python3 scripts/power_sources.py \
+    $x4/6_final.def $x4/power_sources.toml && cmp $x4/power_sources.toml signoff/csi_engine_x4_power.toml"
   step "derivative: equivalence of the routed netlist" make x4-equiv
   step "derivative: scan shift of the routed netlist" make x4-scan-shift
   step "derivative: alarm latency and four-state reset" make x4-sims
