@@ -1140,8 +1140,8 @@ the ungated clock at edge 2, so the register beside the sensor drives four flops
 four copies stand together 28 to 47 um from the sensor's centre, so the fan-out
 wire is short and the long wire is the one from each copy to its engine's issue
 control, inside the next cycle. The worst path into a copy has 316 ps of slack at
-placement. The alarm latency simulation of the block runs on the derivative's
-netlist too.
+placement. The alarm latency simulation of the block runs on the derivative's RTL
+too (``make x4-sims``) and measures 3 cycles over 27 alarms.
 
 Clock tree
 ----------
