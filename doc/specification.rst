@@ -993,7 +993,7 @@ as a goal.
 Sources
 -------
 
-The derivative is built from the released sources with release 1.1's patches and two
+The derivative is built from the released sources with release 1.1's patches and three
 of its own, applied in name order by ``make x4-src`` into ``build/csi_engine_x4/src``.
 Every unit keeps its single source, and releases 1.0 and 1.1 build as before.
 
@@ -1246,8 +1246,8 @@ rather than being split by it, the four alarm copies are about equally far from 
 and the sensor sits where the engines' current is drawn. Crossbar wires cross the
 keep-out on M5 and above.
 
-At placement the placer put engines 1 and 3 beside their codebook pairs on the east
-side. Engines 0 and 2 lie in the centre column, east of their pairs, because the
+At placement in run X1 the placer put engines 1 and 3 beside their codebook pairs on the
+east side. Engines 0 and 2 lie in the centre column, east of their pairs, because the
 scheduler, the reduction and the ring node fill the west part of the middle region.
 Their codebook read paths are longer than the east engines', with 252 ps and 259 ps
 of slack at placement against 299 ps and 352 ps, all far above the multiplier path.
@@ -1255,8 +1255,8 @@ of slack at placement against 299 ps and 352 ps, all far above the multiplier pa
 The clock enters at the centre of the north edge, between the scheduler's SRAMs and
 the report buffers, and the pins keep the block's edges and order. The M7 power straps
 are offset by half their pitch from the block's, because on this outline a strap pair
-ran beside the clock trunk on the centre line and the router bent the trunk around it
-(run X1).
+ran beside the clock trunk on the centre line, where the router made the trunk jog in a
+way its wide rule forbids (run X1).
 
 First pass and RTL freeze
 -------------------------
@@ -1304,6 +1304,6 @@ at 244.512 x 203.040 um, a die area of 49,646 um2.
 
 The worst setup path of both runs is the block's: the idle ``scan_in`` port in func into a
 ring-node scan flop, behind the hold buffers that shift-mode repair puts on it
-(``scan_in[6]`` to ``config_hold[109]`` in X2). The runs are recorded in *Four-engine
-derivative runs*.
+(``scan_in[6]`` to ``symbol_len[1]`` in X1 and to ``config_hold[109]`` in X2). The runs are
+recorded in *Four-engine derivative runs*.
 

@@ -40,9 +40,11 @@ Sign-off runs
        ``ir``: "drop/VDD: 2.1089 % (at most 2), 14.8 mV at u_csi_sched.u_job_ram.u_macro
        (73.843, 197.52)". On this outline the north edge is 19.4 um beyond the last bump
        row (the block's: 13 um), and the job SRAM stood between two VDD bumps. ``routing``:
-       "rules/Rect_Only/M7: 4 ... clock_root_out at 122.624 126.288 um". The trunk ran on the
-       M7 track next to a strap pair that lies on this outline's centre line, and the
-       router bent it around the pair's vias. ``lock``: the layout had been made through
+       "rules/Rect_Only/M7: 4 ... clock_root_out at 122.624 126.288 um". The trunk, with its
+       wide rule, ran on the M7 track beside a strap pair that lies on this outline's centre
+       line (the strap edge 0.23 um away), and jogged by one track at 126.3 um and again at
+       102.0 um, which the rule forbids for that width. Which shape made the router jog was
+       not found; with the straps moved by half a pitch, X2 has no marker. ``lock``: the layout had been made through
        edits to the block's flow scripts, which are held as released; the derivative now
        lays out from a folder of its own with those scripts unchanged. ``record``: no row.
    * - X2
