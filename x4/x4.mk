@@ -47,3 +47,23 @@ x4-%: $(X4_SRC)/design.json $(X4_ROOT)/flow/settings.tcl FORCE
 .PHONY: x4-sims
 x4-sims: $(X4_SRC)/design.json
 	DESIGN=$(X4_SRC)/design.json BENCH=$(X4_SRC)/tb WORK=$(X4_BUILD)/sims TOP=$(X4) tests/run_sims.sh
+
+# Whole sign-off of the derivative from a fresh build, then the project's own checks on it. Every check runs, and any
+# failure fails the target.
+.PHONY: x4-signoff
+x4-signoff:
+	rm -rf $(X4_BUILD)
+	$(MAKE) x4-route
+	failed=0; \
+	python3 scripts/power_sources.py $(X4_BUILD)/6_final.def $(X4_BUILD)/power_sources.toml && \
+	  cmp $(X4_BUILD)/power_sources.toml signoff/$(X4)_power.toml || failed=$$((failed + 1)); \
+	$(MAKE) x4-equiv || failed=$$((failed + 1)); \
+	signoff run -j $(X4_THREADS) signoff/$(X4).toml $(SIGNOFF_ARGS) 2>&1 | tee $(X4_BUILD)/logs/signoff.log \
+	  || failed=$$((failed + 1)); \
+	for check in x4-sensor-timing x4-worst-paths x4-clock-insertion x4-crossbar-timing x4-check x4-routed-check \
+	  x4-scan-shift x4-sims; do \
+	  $(MAKE) $$check || { echo "derivative sign-off: $$check failed"; failed=$$((failed + 1)); }; \
+	done; \
+	python3 scripts/sensor_ir.py build/signoff/$(X4)/ir || failed=$$((failed + 1)); \
+	echo "derivative sign-off: $$failed check(s) failed"; \
+	test $$failed -eq 0
