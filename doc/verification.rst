@@ -267,7 +267,10 @@ interface leaves them undefined until the first status transfer lands ten ring c
 it. A ring write made while the core reset is held reaches the core copies only when a later
 transfer carries it, which the interface does not state either way, so the case has no check.
 The interface gives no bound on how soon the ready outputs rise after the later reset, and
-the bench keeps only a hang guard of 400 cycles.
+the bench keeps only a hang guard of 400 cycles. The interface says that ENGINE_SPAN grows by
+up to one a cycle for each engine, which holds for the total since the first issue. Between
+two reads the register can step by an engine's idle gap at its next issue, so the four-engine
+check compares totals counted from the first job, never the difference of two reads.
 
 The sustained workload gives the same candidate figure as the three-engine block, 512 engine
 cycles a candidate over 67 units, with 34,304 cycles of ENGINE_SPAN in both. Four engines
