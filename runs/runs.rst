@@ -197,6 +197,17 @@ specification's clock uncertainty. Area is the standard-cell area of the placed 
      - 0
      - 97,548
      - 13,731.4
+   * - X3
+     - beb652e
+     - derivative, sign-off
+     - 4
+     - +17.9
+     - 0
+     - +12.0 ps
+     - none
+     - 0
+     - 97,548
+     - 13,731.4
 
 P1 and P2 ran on 05f86a7 with the configuration ring's RTL as it stood before its commit
 (48f4944), which changed it only in the register write of the report shapes. P3 likewise ran
@@ -205,9 +216,9 @@ both modes and all three corners, overflow counts the gcell edges that the globa
 leaves short of tracks, and DRC counts the router's markers and the deck's violations. S3 to S6
 ended global routing with 24 edges over the router's derated capacity, each with free tracks,
 and the ECO's global routing in E1 to E5 with 44. E1 to E5 are whole sign-offs of the ECO'd
-block (``signoff/csi_engine_eco1.toml``). X1 and X2 are whole sign-offs of the four-engine
-derivative (``signoff/csi_engine_x4.toml``); X1's global routing log was not kept, and X2's
-ended with 21 edges over the derated capacity, each with free tracks.
+block (``signoff/csi_engine_eco1.toml``). X1 to X3 are whole sign-offs of the four-engine
+derivative (``signoff/csi_engine_x4.toml``); X1's global routing log was not kept, and X2's and
+X3's ended with 21 edges over the derated capacity, each with free tracks.
 Cell area is the sign-off command's standard-cell area of the routed block, and placed cells its
 count of the routed block's instances from S1 on.
 
@@ -226,7 +237,7 @@ Records
   sensor timing in the router's timer.
 * ``release.rst``: S6, the release run of release 1.0, and E5, the release run of release 1.1,
   each with the release bars.
-* ``x4.rst``: X1 and X2, the four-engine derivative's trial synthesis, placement, first full pass
+* ``x4.rst``: X1 to X3, the four-engine derivative's trial synthesis, placement, first full pass
   and sign-off, with its placed and routed pictures (``place_x4.png``, ``route_x4.png``).
 * ``eco1.rst``: E1 to E4, the ECO that adds the droop statistics registers, with the block before
   and after it and its pictures (``route_eco1.png``, and ``route_eco1_area.png`` with the ECO's

@@ -3,7 +3,8 @@ Four-engine derivative runs
 ===========================
 
 The derivative ``csi_engine_x4`` was synthesized, placed and taken to GDS on one machine, and
-two whole sign-off runs of ``signoff/csi_engine_x4.toml`` decided its first pass. Each run's
+two whole sign-off runs of ``signoff/csi_engine_x4.toml`` decided its first pass. A third
+repeated the second from a fresh build. Each run's
 layout is the full flow from the floorplan (``make x4-route``, about four minutes on eight
 threads), and each sign-off took about 24 minutes with eight jobs.
 
@@ -55,6 +56,12 @@ Sign-off runs
        the codebook pairs). 28 checks passed: setup +17.9 ps (func SS), hold +12.0 ps (FF),
        IR 1.76% and 1.54%, no router marker, no deck violation in the sampled windows,
        LVS clean, 97,548 cells at 62.6% utilization, 158.4 mW.
+   * - X3
+     - PASS
+     - ``make x4-signoff`` on the tree of beb652e: a fresh build, the whole sign-off and
+       every project check in one target. The routed DEF equals X2's (sha256 046486c1), the
+       ``record`` check found all 16 figures as X2 recorded them, 29 checks passed, and the
+       target's own checks all passed (``signoff_x4.txt``). It took 33 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -101,10 +108,10 @@ Project checks on X2
 ====================
 
 Each ran on the routed block of X2 and, where timing is involved, on the parasitics of its
-sign-off run.
+sign-off run, and again in X3 with the same results.
 
 * Floorplan check on the placed and the routed DEF: 19 of 19 passed, utilization 61.5% and
-  62.6%, SLVT 5.4% placed, pins on their edges, M7 the top signal layer.
+  62.6%, SLVT 5.4% placed and 7.1% routed, pins on their edges, M7 the top signal layer.
 * Scan balance and shift: 16 chains of 1,214 and 1,215 flops, and the shift simulation of the
   routed netlist passes through every chain.
 * Clock insertion and skew over every flop, SRAM and the sensor pin, at SS: at most 307.2 ps
@@ -113,6 +120,7 @@ sign-off run.
 * IR at the sensor pins: 0.72% (VDD) and 0.82% (VSS).
 * Sensor interface in both modes: input hold at least 16.4 ps (FF), setup at least 530.8 ps
   (SS); output hold at least 65.3 ps (``sensor_timing_x4.txt``).
+* Equivalence of the routed netlist with the derivative's RTL: proved in 47 s.
 * Alarm latency on the derivative's RTL: 3 cycles over 27 alarms with reads in flight, and
   no control output unknown after a power-up from unknown state (``make x4-sims``).
 * Crossbar timing: stage 1 at least 139.5 ps and stage 4 at least 98.8 ps over the four
