@@ -126,5 +126,10 @@ sign-off run, and again in X3 with the same results.
 * Crossbar timing: stage 1 at least 139.5 ps and stage 4 at least 98.8 ps over the four
   engines (``make x4-crossbar-timing``).
 
+The scan shift and reset simulations now take the top's name. Each was seen to fail on a bad
+one: the shift test given ``csi_engine`` for the derivative's netlist stops with "netlist module
+is csi_engine_x4, not csi_engine", and the reset simulation given a top that doesn't exist fails
+``reset_x``. The crossbar report is a report only, and fails only when it finds no engine.
+
 Not run on the derivative: the hand-off views and their read-back, which come with its
 release.
