@@ -347,9 +347,10 @@ the derivative's runs in *Four-engine derivative runs*.
      - The cell ceiling of 178,000 is twice 89,000, while the statement of work estimates
        about 82,000 placed cells for the 32-SRAM configuration, which gives 164,000.
      - Minor
-     - The ceiling is a locked limit and is kept. It is looser than the statement of work's
-       rule, which the open items list. The derivative's routed count, 97,548, meets both.
-     - Size check of sign-off (run X2).
+     - The locked limit is now 164,000, twice the statement of work's estimate of about
+       82,000 placed cells for the planned configuration. The derivative's routed count,
+       97,548 (run X2), meets it.
+     - Size check of sign-off against the 164,000 limit (run X3 counted the same layout).
    * - D7
      - The plan gave each engine its own copy of stages 1 to 4, which contradicts one
        macro and one output register for each bank.

@@ -987,8 +987,9 @@ with the same routing to its neighbours. The pins keep their spans as shares of 
 edge, so they lie further out on the larger outline: ``clk`` is at 122.256 um on the
 north edge instead of 117.72 um, and the middle of the west pins is 3.24 um higher.
 Its locked limits are the block's timing, IR, layer and power limits with a cell
-ceiling of its own, 178,000. They hold no die area until the outline below joins them
-as a goal.
+ceiling of its own, 164,000, twice the statement of work's estimate of about 82,000 placed
+cells for the planned configuration, and the outline below as a goal: a die area of at
+most 49,646 um2.
 
 Sources
 -------
