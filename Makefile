@@ -222,7 +222,14 @@ BLOCK_VIEWS := $(addprefix $(VIEWS)/$(TOP),.lef .v _func.sdc _shift.sdc)
 SENSOR_LIBS := views/droop_sensor_ss.lib views/droop_sensor_tt.lib views/droop_sensor_ff.lib
 SENSOR_VIEWS := $(addprefix $(VIEWS)/,droop_sensor.lef droop_sensor.v droop_sensor_env.sv $(notdir $(SENSOR_LIBS)) droop_sensor.gds)
 
-views: $(VIEWS)/$(TOP).gds $(BLOCK_VIEWS) $(TIMING_VIEWS) $(SENSOR_VIEWS) $(VIEWS)/pin_order.txt
+# VIEWS_SHIFT = 1 adds a shift-mode Liberty of each corner, timed on the SPEF that is handed off for it, as the
+# ECO's views have; the derivative's views have them too.
+VIEWS_SHIFT :=
+SHIFT_VIEWS := $(if $(VIEWS_SHIFT),$(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_shift_%.lib))
+SHIFT_VIEW_SCRIPT := $(CURDIR)/eco/flow/views_timing_shift.tcl
+SHIFT_CHECK_SCRIPT := $(CURDIR)/eco/flow/views_check_shift.tcl
+
+views: $(VIEWS)/$(TOP).gds $(BLOCK_VIEWS) $(TIMING_VIEWS) $(SHIFT_VIEWS) $(SENSOR_VIEWS) $(VIEWS)/pin_order.txt
 
 $(VIEWS)/$(TOP).gds: $(GDS)
 	@mkdir -p $(@D)
@@ -244,6 +251,15 @@ $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(BUILD)/stamps/views_%
 	@mkdir -p $(BUILD)/logs
 	VIEWS_CORNER=$* VIEWS_LIBS="$(VIEW_LIBS_$*)" $(LAYOUT) flow/views_timing.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log
 
+SHIFT_VIEW_STAMPS := $(VIEW_CORNERS:%=$(BUILD)/stamps/views_shift_%)
+$(SHIFT_VIEW_STAMPS): $(BUILD)/stamps/views_shift_%: $(BUILD)/6_final.odb $(VIEWS)/$(TOP)_%.spef $(SDC) $(FLOW_SETTINGS) \
+  $(SHIFT_VIEW_SCRIPT) $(MACRO_LEFS) $(SENSOR_LIBS) FORCE
+	$(call stamp,shift $* $(VIEW_LIBS_$*))
+
+$(VIEWS)/$(TOP)_shift_%.lib: $(BUILD)/stamps/views_shift_%
+	@mkdir -p $(BUILD)/logs
+	VIEWS_CORNER=$* VIEWS_LIBS="$(VIEW_LIBS_$*)" $(LAYOUT) $(SHIFT_VIEW_SCRIPT) 2>&1 | tee $(BUILD)/logs/views_shift_$*.log
+
 $(VIEWS)/droop_sensor.gds: $(SENSOR_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
@@ -264,9 +280,11 @@ $(VIEWS)/droop_sensor_env.sv: tb/droop_sensor_env.sv
 # Read-back of the hand-off views, each in the tool that a chip team reads it with: the abstracts and the sensor's
 # Liberty in the router, the layouts in KLayout, the sensor model in synthesis, the netlist and parasitics in the
 # router's timer, and each corner's Liberty in a top of its own under the func SDC. Every step runs, and any failure
-# fails the target. VIEWS_CHECKED names another folder to read, such as a damaged copy.
+# fails the target. VIEWS_CHECKED names another folder to read, such as a damaged copy. With VIEWS_SHIFT, each
+# corner's shift Liberty is also read in a top of its own under the shift SDC.
 VIEWS_CHECKED ?= $(VIEWS)
-VIEWS_CHECK_DIR := $(VIEWS_CHECKED)_check
+VIEWS_CHECK_DIR := $(abspath $(VIEWS_CHECKED))_check
+VIEWS_CHECK_STEPS := $(if $(VIEWS_SHIFT),11,8)
 views-check: views
 	rm -rf $(VIEWS_CHECK_DIR)
 	mkdir -p $(VIEWS_CHECK_DIR)
@@ -286,7 +304,10 @@ views-check: views
 	$(foreach corner,$(VIEW_CORNERS),VIEWS_CORNER=$(corner) VIEWS_LIBS="$(VIEW_LIBS_$(corner))" \
 	  $(LAYOUT) flow/views_check_timing.tcl > $(VIEWS_CHECK_DIR)/timing_$(corner).log 2>&1 || failed=$$((failed + 1)); \
 	  grep '^views check\|^Error' $(VIEWS_CHECK_DIR)/timing_$(corner).log || true;) \
-	echo "views check: $$failed of 8 steps failed"; \
+	$(if $(VIEWS_SHIFT),$(foreach corner,$(VIEW_CORNERS),VIEWS_CORNER=$(corner) VIEWS_LIBS="$(VIEW_LIBS_$(corner))" \
+	  $(LAYOUT) $(SHIFT_CHECK_SCRIPT) > $(VIEWS_CHECK_DIR)/shift_$(corner).log 2>&1 || failed=$$((failed + 1)); \
+	  grep '^views check\|^Error' $(VIEWS_CHECK_DIR)/shift_$(corner).log || true;)) \
+	echo "views check: $$failed of $(VIEWS_CHECK_STEPS) steps failed"; \
 	test $$failed -eq 0
 
 # Equivalence of the routed netlist with the RTL, in functional mode. It is proved through the synthesized netlist,

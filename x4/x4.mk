@@ -38,7 +38,7 @@ $(X4_ROOT)/flow/settings.tcl: x4/x4.mk $(wildcard flow/*.tcl)
 
 # Every flow target of the block, made for the derivative: x4-synth, x4-place, x4-route, x4-check and so on
 X4_MAKE = $(MAKE) --no-print-directory TOP=$(X4) DESIGN_JSON=$(X4_SRC)/design.json FLOW_VARIANT=$(X4_SETTINGS) \
-  FLOW_VARIANT_SCRIPTS=$(X4_MACROS) LAYOUT_ROOT=$(X4_ROOT) THREADS=$(X4_THREADS)
+  FLOW_VARIANT_SCRIPTS=$(X4_MACROS) LAYOUT_ROOT=$(X4_ROOT) THREADS=$(X4_THREADS) VIEWS_SHIFT=1
 
 x4-%: $(X4_SRC)/design.json $(X4_ROOT)/flow/settings.tcl FORCE
 	+$(X4_MAKE) $*
