@@ -20,6 +20,9 @@ set scheduler_sram_centre {86.76 183.6}
 set sum_channel 15.12
 
 
+# Clock tree. Its branches are balanced with the wire values of the layer that carries the nets above the leaves.
+set clock_balance_layer M7
+
 # Power grid. The M7 straps move by half their pitch, so that no strap pair runs beside the clock trunk on the
 # centre line of this outline, where the trunk had to jog around one.
 set strap_m7 {0.544 0.192 10.8 5.7}
