@@ -378,8 +378,9 @@ check: $(BUILD)/3_place.odb
 routed-check: $(BUILD)/6_final.odb
 	python3 scripts/check_floorplan.py $(BUILD)/6_final.def
 
-# Whole sign-off of a fresh build, then the project's own checks. Every check runs, and any failure
-# fails the target. SIGNOFF_ARGS = --record renews runs/signoff.csv.
+# Whole sign-off of a fresh build, then the project's own checks, for the block, the ECO'd block and the four-engine
+# derivative in turn. Every check runs, and any failure fails the target. SIGNOFF_ARGS = --record renews
+# runs/signoff.csv.
 SIGNOFF_JOBS ?= $(THREADS)
 signoff:
 	$(MAKE) clean
@@ -412,11 +413,12 @@ signoff:
 	  eco-power-sources eco-sims; do \
 	  $(MAKE) $$check || { echo "signoff target: $$check failed"; failed=$$((failed + 1)); }; \
 	done; \
+	$(MAKE) x4-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || failed=$$((failed + 1)); \
 	echo "signoff target: $$failed check(s) failed"; \
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(X4_BUILD)
 
 # ECO stages on the released database
 include eco/eco.mk

@@ -48,10 +48,12 @@ x4_steps() {
   step "derivative: clock tree" make x4-cts x4-clock-check
   step "derivative: routing" make x4-route
   step "derivative: routed floorplan check" make x4-routed-check
+  step "derivative: routed DEF keeps its release 1.2 hash" make x4-released-check
   step "derivative: layout check" python3 scripts/check_layout.py $x4/reports/6_final_checks.txt \
     --pending signoff/pending --name csi_engine_x4
   step "derivative: IR feed points match the routed straps" bash -c "python3 scripts/power_sources.py \
     $x4/6_final.def $x4/power_sources.toml && cmp $x4/power_sources.toml signoff/csi_engine_x4_power.toml"
+  step "derivative: hand-off views and their read-back" make x4-views-check
   step "derivative: equivalence of the routed netlist" make x4-equiv
   step "derivative: scan shift of the routed netlist" make x4-scan-shift
   step "derivative: alarm latency and four-state reset" make x4-sims

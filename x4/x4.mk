@@ -51,15 +51,26 @@ x4-%: $(X4_SRC)/design.json $(X4_ROOT)/flow/settings.tcl FORCE
 x4-sims: $(X4_SRC)/design.json
 	DESIGN=$(X4_SRC)/design.json BENCH=$(X4_SRC)/tb WORK=$(X4_BUILD)/sims TOP=$(X4) tests/run_sims.sh
 
-# Whole sign-off of the derivative from a fresh build, then the project's own checks on it. Every check runs, and any
-# failure fails the target.
+# Routed DEF of release 1.2, which a rebuild must give again
+.PHONY: x4-released-check
+X4_RELEASED_DEF_HASH := x4/released_def.sha256
+x4-released-check: $(X4_SRC)/design.json $(X4_ROOT)/flow/settings.tcl
+	+$(X4_MAKE) $(X4_BUILD)/6_final.odb
+	@expected=$$(cat $(X4_RELEASED_DEF_HASH)); actual=$$(sha256sum < $(X4_BUILD)/6_final.def | cut -d' ' -f1); \
+	if [ "$$expected" = "$$actual" ]; then echo "derivative DEF: PASS: sha256 $$actual as at release 1.2"; \
+	else echo "derivative DEF: FAIL: sha256 $$actual, release 1.2 has $$expected"; exit 1; fi
+
+# Whole sign-off of the derivative from a fresh build, its hand-off views, then the project's own checks on it.
+# Every check runs, and any failure fails the target.
 .PHONY: x4-signoff
 x4-signoff:
 	rm -rf $(X4_BUILD)
 	$(MAKE) x4-route
 	failed=0; \
+	$(MAKE) x4-released-check || failed=$$((failed + 1)); \
 	python3 scripts/power_sources.py $(X4_BUILD)/6_final.def $(X4_BUILD)/power_sources.toml && \
 	  cmp $(X4_BUILD)/power_sources.toml signoff/$(X4)_power.toml || failed=$$((failed + 1)); \
+	$(MAKE) x4-views-check || failed=$$((failed + 1)); \
 	$(MAKE) x4-equiv || failed=$$((failed + 1)); \
 	signoff run -j $(X4_THREADS) signoff/$(X4).toml $(SIGNOFF_ARGS) 2>&1 | tee $(X4_BUILD)/logs/signoff.log \
 	  || failed=$$((failed + 1)); \
