@@ -700,7 +700,9 @@ alone stops new status transfers but lets one in flight complete with the word i
 holds, and the copy never takes a word that is changing. After power-up, status reads
 are valid once the first status transfer lands, ten ring cycles after the later of
 the two resets ends, and before that they are undefined. With both resets, count the
-ring cycles above from the later of the two.
+ring cycles above from the later of the two. A read whose data word reaches the node
+ten ring cycles or more after the later reset pin rises returns the reset values in
+the register table, changed only by what the core has counted since its reset ended.
 
 Status reaches the ring through a second handshake that runs all the time, so a
 status word can be up to about 30 core cycles (25 ns) old when its read frame
@@ -714,8 +716,9 @@ copies from the hold register. The hold register never changes while a transfer 
 in flight. A new transfer starts when none is in flight and a register has changed
 since the last one, or when the core asks for a reload. The node updates a register
 one ring cycle after its data word, and the core copies follow about three ring
-cycles after the data word. A write that has to wait for a transfer already in
-flight reaches the core copies within 5 ring cycles (20 ns) of its data word.
+cycles after the data word. While the core runs, a write that has to wait for a
+transfer already in flight reaches the core copies within 5 ring cycles (20 ns) of its
+data word. A write made during a core reset waits longer, as described under Resets.
 Change REPORT_SHAPE[r] only while slot ``r`` holds no report and no snapshot in
 progress.
 
@@ -750,8 +753,8 @@ first instant of a core reset, before the next ``clk`` edge.
        everything accepted and not yet sent is lost. A report whose word 0 has been
        sent loses its word 1. The ring registers and ring traffic are untouched.
        After the reset ends, the core copies are reloaded through the crossing
-       before ``ce_ready`` and ``desc_ready`` rise, within 4 ring cycles of the
-       later of the two resets ending. SRAM contents are kept, but a codebook load
+       before ``ce_ready`` and ``desc_ready`` rise, as given under Ready after a
+       power-up. SRAM contents are kept, but a codebook load
        cut by the reset leaves its half partly written, so you must reload that
        half.
    * - ``rst_ring_n`` alone
@@ -770,6 +773,95 @@ first instant of a core reset, before the next ``clk`` edge.
 A word offered to a stream in the first cycle after its reset ends waits, because
 ready is still 0, and transfers once ready rises. Status read over the ring during
 a core reset gives either the last status sent before it or the reset values.
+
+Ready after a power-up
+----------------------
+
+After a power-up, ``ce_ready`` and ``desc_ready`` rise together once the core copies
+have been loaded. In releases 1.0 and 1.1 (``csi_engine`` and ``csi_engine_eco1``) the
+copies take the first transfer that reaches the core after its reset, and the ready
+outputs rise with it. In release 1.2 (``csi_engine_x4``) the first transfer after a
+core reset is taken and acknowledged but leaves the copies invalid, because it can
+have left the ring before the reset ended. The ring then reloads the copies from its
+registers, and the ready outputs rise with that second transfer, one round trip of the
+crossing later.
+
+The table gives the edge at which the ready outputs rise, counted in turn on the two
+clocks from the pin released last. A synchronizer whose input changes close to an
+edge can take one edge more, and the column "At the latest" includes that edge for
+each synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 30 30 14
+
+   * - Release
+     - Released last
+     - Ready rises at
+     - At the latest
+     - Latest at nominal clocks
+   * - 1.2
+     - ``rst_n``
+     - ``clk`` edge 4 after ``clk_ring`` edge 3 after ``clk`` edge 5 after ``rst_n``
+       rises
+     - ``clk`` edge 5 after ``clk_ring`` edge 4 after ``clk`` edge 6
+     - 25.2 ns
+   * - 1.2
+     - ``rst_ring_n``
+     - ``clk`` edge 4 after ``clk_ring`` edge 3 after ``clk`` edge 3 after
+       ``clk_ring`` edge 3 after ``rst_ring_n`` rises
+     - ``clk`` edge 5 after ``clk_ring`` edge 4 after ``clk`` edge 4 after
+       ``clk_ring`` edge 4
+     - 39.5 ns
+   * - 1.0, 1.1
+     - ``rst_n``
+     - ``clk`` edge 6 after ``rst_n`` rises
+     - ``clk`` edge 7
+     - 5.8 ns
+   * - 1.0, 1.1
+     - ``rst_ring_n``
+     - ``clk`` edge 4 after ``clk_ring`` edge 3 after ``rst_ring_n`` rises
+     - ``clk`` edge 5 after ``clk_ring`` edge 4
+     - 20.2 ns
+
+With ``rst_n`` released last, the ring started the first transfer at its third edge
+after ``rst_ring_n`` rose, and the request has waited since. The core's reset
+synchronizer and the request synchronizer take four ``clk`` edges and the copy one.
+With ``rst_ring_n`` released last, the ring starts the first transfer at its third
+edge, and the request synchronizer and the copy take three ``clk`` edges after it. In
+release 1.2 the acknowledge synchronizer and the start of the reload then take three
+``clk_ring`` edges, and the request synchronizer, the copy and the ready register four
+``clk`` edges. In releases 1.0 and 1.1 the ready register follows the first copy by
+one ``clk`` edge. When the two pins rise within a few cycles of each other, the ready
+outputs rise no later than the later of the two rows of the release. After a core reset
+alone that is held for 5 ring cycles or more, the ``rst_n`` row of the release applies,
+because by then the ring has started a transfer or one was already in flight.
+
+Ring writes during a core reset
+-------------------------------
+
+A ring write made while the core reset is held and the ring runs updates the ring
+register one ring cycle after its data word, and a read returns the new value at
+once. A transfer is then in flight and waits for the core, so the write doesn't reach
+the hold register. After a power-up with the ring released first, that transfer
+started at the ring's third edge after ``rst_ring_n`` rose. After a core reset alone,
+this holds for a write whose data word reaches the node 5 ring cycles or more after
+``rst_n`` falls.
+
+In release 1.2 the core copies take that transfer but stay invalid, and the reload
+that follows carries every register written before the reload started. A write whose
+data word reaches the node before ``rst_n`` rises is therefore in the core copies when
+the ready outputs rise, and the first trigger that the core takes is checked against
+the written CPU_TOTAL.
+
+In releases 1.0 and 1.1 the core copies take the hold register when the core reset
+ends, and the ready outputs rise with the values from before the write. The written
+value follows in the next transfer, which starts once the acknowledge has crossed back
+to the ring, and reaches the core copies at most 4 ring cycles and 3 core cycles
+(18.5 ns) after the ready outputs rise. A word taken in between that depends on the
+register is handled with the old value, so a trigger offered in the first cycle is
+checked against the CPU_TOTAL from before the write. In these releases, send nothing
+that depends on a register written during the core reset until that time has passed.
 
 Where requests meet
 ===================

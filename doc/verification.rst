@@ -262,15 +262,10 @@ the other eleven runs pass. Three engines meet the bound exactly at every readin
 tight. The reset case was seen to fail on copies with ``ce_ready`` no longer gated by the
 configuration copies, and with the ring node's frame phase not reset by the ring reset.
 
-Status reads in the first ring cycles after the later reset ends are not checked, because the
-interface leaves them undefined until the first status transfer lands ten ring cycles after
-it. A ring write made while the core reset is held reaches the core copies only when a later
-transfer carries it, which the interface does not state either way, so the case has no check.
-The interface gives no bound on how soon the ready outputs rise after the later reset, and
-the bench keeps only a hang guard of 400 cycles. The interface says that ENGINE_SPAN grows by
-up to one a cycle for each engine, which holds for the total since the first issue. Between
-two reads the register can step by an engine's idle gap at its next issue, so the four-engine
-check compares totals counted from the first job, never the difference of two reads.
+The interface says that ENGINE_SPAN grows by up to one a cycle for each engine, which holds
+for the total since the first issue. Between two reads the register can step by an engine's
+idle gap at its next issue, so the four-engine check compares totals counted from the first
+job, never the difference of two reads.
 
 The sustained workload gives the same candidate figure as the three-engine block, 512 engine
 cycles a candidate over 67 units, with 34,304 cycles of ENGINE_SPAN in both. Four engines
@@ -284,3 +279,100 @@ run counter and an engine's ``magnitude_valid``, with the same reasons.
 The project's own simulations run on the derivative too (``make x4-sims``): the alarm latency
 is 3 cycles over 27 alarms with reads in flight, and no control output is unknown after a
 power-up from an unknown state.
+
+Reset cases
+-----------
+
+Three more checks in ``test=reset_core`` cover what the Batura-CSI interface states under
+Configuration ring and Resets: a ring write during a held core reset, the ready rise after a
+power-up and the first status read after the undefined window. They run on the derivative's
+bench only, on the two split power-ups of the bench patch, and check the behaviour of release
+1.2. The released benches are unchanged, and nothing here checks the release 1.0 and 1.1 rows
+of the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - How ``test=reset_core`` makes it
+   * - Ring write during a held core reset
+     - In the ring-first power-up, CPU_TOTAL is written from 8 to 16 while the core reset is
+       held, and reads back 16 at once. A trigger for 12 CPUs with no rank enabled is offered
+       from the core's first cycle and is the first descriptor that the core takes. The case
+       generator takes its outcome from the model's report slots with the written total, so
+       it must be reported at once with rank 1. Against the reset total it would be omitted
+       for lack of CPUs. It replaces the trigger that the bench patch checks against the reset
+       total.
+   * - Ready rise after the later reset
+     - A monitor samples ``ce_ready`` and ``desc_ready`` after every core edge from the rise
+       of the pin released last, and fails once the last edge of the interface's "At the
+       latest" chain for release 1.2 has passed without both up. It counts the edges of each
+       clock strictly after the last edge of the stage before, and prints the rise with the
+       time of the chain without allowance and of the bound. It takes the place of the hang
+       guard of 400 cycles.
+   * - First status read after the undefined window
+     - The read whose data word lands in ring cycle 6 after the later pin stays unchecked. The
+       read in ring cycle 10 must return the reset value of a register that the status copy
+       held at another value before the power-up. With the core released first that is
+       STATUS2, after a rejected job has set it to 0x0100, and with the ring released first it
+       is UNITS_DONE, after the third report. ALARM_COUNT, MARGIN_LOW and UNITS_DONE are read
+       in ring cycles 12 and 14 as before. The case generator refuses a checked status read
+       before ring cycle 10 or on the pin released first.
+
+.. list-table:: Ready rise in ``test=reset_core``
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Released last
+     - Ready rose
+     - Chain without allowance
+     - Bound
+   * - ``rst_ring_n``
+     - 26.37 ns, core edge 32
+     - 26.37 ns
+     - 35.53 ns
+   * - ``rst_n``
+     - 18.02 ns, core edge 22
+     - 18.02 ns
+     - 23.01 ns
+
+Both outputs rose together, at the last edge of the chain without allowance, in both orders.
+
+Each check was seen to fail in ``test=reset_core`` on a bad copy.
+
+* The derivative's sources without the RTL patch fail the write check ("report mismatch, got
+  report 6 omitted 1 reason 1 rank 1 pmi 0 cqi 0 sum 0 due 7, expected report 6 omitted 0
+  reason 0 rank 1 pmi 0 cqi 0 sum 0 due 7") and the STATUS3 poll that counts it ("register
+  13 reads 0101, expected 0001 under mask ffff after 200 reads"), because the first trigger
+  meets the CPU_TOTAL from before the write. The ready monitor passes on them, since the ready
+  outputs rise earlier, at core edge 18 (14.40 ns) after ``rst_ring_n`` and core edge 6
+  (4.69 ns) after ``rst_n``. A copy whose core reset leaves the stale flag clear fails the
+  same two checks with the same messages and the same rise.
+* A copy that sets the copies valid only on the third transfer after a core reset fails the
+  ready check in both orders ("ce_ready 0 desc_ready 0 at core edge 5 after ring edge 4 after
+  core edge 4 after ring edge 4 after rst_ring_n rose, the bound" and "ce_ready 0 desc_ready
+  0 at core edge 5 after ring edge 4 after core edge 6 after rst_n rose, the bound"), and no
+  other check of the run fails on it. So does the bench with the last stage of both bounds
+  set one edge below the chain without allowance ("ce_ready 0 desc_ready 0 at core edge 3
+  after ring edge 3 after core edge 5 after rst_n rose, the bound").
+* A copy with DESC_REJECTED reset to 1 fails the first status read after the window
+  ("register 12 reads 0100, expected 0000 under mask ffff"), and no other check of
+  ``test=reset_core`` fails on it.
+
+Some weaknesses remain. The bench releases each pin well away from a clock edge and the RTL
+simulation has no metastability, so the runs show the chain without allowance, and a design up
+to one edge slower at each synchronizer would still pass the ready check. The monitor bounds
+the rise from above only, so a design that opens the ports too early passes it, and only the
+write check catches that. The ready bound is checked only for resets ending about 3,000 core
+cycles apart. Pins that rise within a few cycles of each other and a core reset alone keep the
+hang guard of 400 cycles. The write is checked for one register, in the ring-first power-up,
+and not for a core reset alone. The scheduler judges a trigger a few core cycles after it
+transfers, so a design whose copies took the written value within those cycles after the ready
+rise would still pass. Status reads before ring cycle 10 after the later pin are not checked,
+as the interface leaves them undefined.
+
+With the reset cases and the RTL patch, the design, bench, coverage and mutants checks of the
+sign-off command pass on the derivative: 12 runs pass, coverage reaches 99.7% of lines (1,793 of
+1,798) and 99.7% of branches (797 of 799), and the mutants check catches 28 of 30 and 19 of 20,
+with the same three survivors. No mutant of that draw falls on the new stale flag.
