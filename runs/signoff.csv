@@ -28,16 +28,16 @@ csi_engine_eco1,synth_cells,74850
 csi_engine_eco1,timed_endpoints,93809
 csi_engine_eco1,wire_length_um,579855
 csi_engine_x4,bench_candidate_cycles,512
-csi_engine_x4,cell_area_um2,13731.4
+csi_engine_x4,cell_area_um2,13687.6
 csi_engine_x4,core_area_um2,47731
 csi_engine_x4,die_area_um2,49645.7
-csi_engine_x4,excepted_endpoints,578
+csi_engine_x4,excepted_endpoints,582
 csi_engine_x4,exceptions,9
-csi_engine_x4,hold_slack_ns,0.011983
+csi_engine_x4,hold_slack_ns,0.012251
 csi_engine_x4,max_delays_ns,0.833
 csi_engine_x4,period_ns,0.833
-csi_engine_x4,power_mw,158.368
-csi_engine_x4,setup_slack_ns,0.01785
-csi_engine_x4,synth_cells,85216
-csi_engine_x4,timed_endpoints,101573
-csi_engine_x4,wire_length_um,672057
+csi_engine_x4,power_mw,157.802
+csi_engine_x4,setup_slack_ns,0.006438
+csi_engine_x4,synth_cells,85112
+csi_engine_x4,timed_endpoints,101580
+csi_engine_x4,wire_length_um,651657
