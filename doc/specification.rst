@@ -983,9 +983,11 @@ Four-engine derivative
 function with four matrix engines and 32 SRAMs, as a block of its own with its own
 outline. Its ports, clocks, modes and pin order are those of ``csi_engine``, on the
 same edges in the same order, so that the chip team can place either configuration
-with the same routing to its neighbours. The pins keep their spans as shares of each
-edge, so they lie further out on the larger outline: ``clk`` is at 122.256 um on the
-north edge instead of 117.72 um, and the middle of the west pins is 3.24 um higher.
+with the same routing to its neighbours. Each interface keeps its span, measured from the
+middle of its edge, and the placer sets the pins inside it, so the positions differ from
+the block's: ``clk`` is at 122.268 um on the north edge instead of 117.708 um, and the
+ring pins start 19.9 um west of the middle of the south edge instead of 1.5 um (*Batura-CSI integration*, Four-engine
+derivative).
 Its locked limits are the block's timing, IR, layer and power limits with a cell
 ceiling of its own, 164,000, twice the statement of work's estimate of about 82,000 placed
 cells for the planned configuration, and the outline below as a goal: a die area of at
@@ -994,7 +996,7 @@ most 49,646 um2.
 Sources
 -------
 
-The derivative is built from the released sources with release 1.1's patches and three
+The derivative is built from the released sources with release 1.1's patches and five
 of its own, applied in name order by ``make x4-src`` into ``build/csi_engine_x4/src``.
 Every unit keeps its single source, and releases 1.0 and 1.1 build as before.
 
@@ -1014,15 +1016,26 @@ Every unit keeps its single source, and releases 1.0 and 1.1 build as before.
    * - ``x4/patches/50-bench.patch``
      - The testbench checks that all four engines finish units, and ends the two resets
        far apart. *Batura-CSI verification* describes both.
+   * - ``x4/patches/55-reset-cases.patch``
+     - The testbench writes a register over the ring while the core reset is held and
+       uses it in the first transfer after the reset, bounds the rise of ``ce_ready`` and
+       ``desc_ready`` after the later reset, and checks the first status read after the
+       undefined window (*Batura-CSI verification*, Reset cases).
+   * - ``x4/patches/60-reload-after-core-reset.patch``
+     - The core copies of the writable registers turn valid only on a transfer that left
+       the ring after the core reset ended. The RTL change after the freeze is described
+       under First pass and RTL freeze.
 
 The flow targets of the block run for the derivative with an ``x4-`` prefix
 (``make x4-synth``, ``x4-place``, ``x4-route`` and so on). The block's flow scripts
 stay as released, and the derivative lays out from ``build/csi_engine_x4/root``, a
 folder whose ``flow/`` links them. There ``settings.tcl`` reads the block's
 settings and then ``x4/flow/settings.tcl``, which names the top and the build folder
-and holds the derivative's floorplan settings, and ``macros.tcl`` is
-``x4/flow/macros.tcl``, the derivative's macro placement. The derivative's layout runs
-with eight threads, so that its runs repeat.
+and holds the derivative's floorplan settings, ``macros.tcl`` is
+``x4/flow/macros.tcl``, the derivative's macro placement, and ``cts.tcl`` is
+``x4/flow/cts.tcl``, the block's clock tree script with the branches balanced as
+described under Clock tree. The derivative's layout runs with eight threads, so that its
+runs repeat.
 
 Memories and engines
 --------------------
@@ -1153,11 +1166,23 @@ every flop, the 32 SRAM clock pins and the sensor's clock pin. The SRAMs hang on
 register tree, and none is gated. The sensor pin is balanced like any other sink,
 because its Liberty view holds its 60 ps of internal insertion. There are six clock
 gates, one in each engine and one each in ``csi_reduce`` and ``rpt_format``. The
-insertion limit of 380 ps and the skew limit of 60 ps apply over all of them. On run X2
-with sign-off's parasitics the tree reaches 19,057 sinks with at most 307.2 ps of late
-insertion and 48.0 ps of late skew at SS (``make x4-clock-insertion``). The latest sink is
-a sum SRAM and the earliest a flop of the report output register, so the skew is above
-the block's 45 ps target and inside the limit.
+insertion limit of 380 ps and the skew limit of 60 ps apply over all of them, and the
+block's 45 ps skew target.
+
+The clock gates hang on the centre buffer's net and the quadrant taps on the half
+buffers, and the tree pads each branch at its root to the latest branch's mean arrival.
+The derivative balances the branches with M7's wire values (``clock_balance_layer`` in
+``x4/flow/settings.tcl``, used by ``x4/flow/cts.tcl``) and then prices the wires as the
+platform gives them again for repair. The nets above the leaves run on M6 and M7, while the
+placement estimate gives every net the signal wire's values, which took the clock gates 60
+to 130 um from the centre buffer as 21 to 32 ps later than they were once routed. On run X2, balanced
+with the stock values, the branches' mean arrivals at SS lay 40 ps apart after routing and
+the late skew was 48.0 ps, from a flop behind the report formatter's gate, the branch root
+farthest from the centre, to a sum SRAM. Balanced with M7's values (run X5), the tree
+reaches 19,058 sinks with at most 278.7 ps of late insertion and 29.7 ps of late skew at
+SS, and 34.0 ps at FF, on sign-off's parasitics (``make x4-clock-insertion``). The skew
+meets the target with 15 ps left against it and 30 ps against the limit. The latest sink
+is a sum SRAM, whose buffer at the leaf level is sized to the target as every SRAM's.
 
 Power and IR drop
 -----------------
@@ -1268,43 +1293,68 @@ engine count. No path of the derivative's sources needed work, so any later RTL 
 needs a reason from a report, a review or a failing test. The outline is frozen with it
 at 244.512 x 203.040 um, a die area of 49,646 um2.
 
+One RTL change followed, for a failing test. The reset case's check of a ring write made
+during a held core reset saw the first trigger after the reset judged against the
+CPU_TOTAL from before the write, because the configuration transfer that was in flight
+during the reset carried the old values and opened the ports. With
+``x4/patches/60-reload-after-core-reset.patch`` the first transfer after a core reset
+leaves the core copies invalid, the ring reloads them from its registers, and the ports
+open on that reload, one round trip of the crossing later (*Batura-CSI interface*, Ready
+after a power-up). The change adds one register in ``cfg_ring``, and run X5 laid the
+patched RTL out at the frozen outline. Releases 1.0 and 1.1 keep their RTL.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 24 24 24
 
    * - Figure
      - Run X1
      - Run X2
+     - Run X5
    * - Synthesized cells
      - 85,249 (85,216 standard)
      - the same netlist
+     - 85,145 (85,112 standard), with the reload fix
    * - Placed cells, after repair
      - 91,650
      - 91,733
+     - 91,178
    * - Setup at placement (SS)
      - +28.6 ps
      - +16.3 ps
+     - +8.0 ps
    * - Routed cells
      - 97,840
      - 97,548
+     - 97,023
    * - Setup, func SS (sign-off)
      - +9.8 ps
      - +17.9 ps
+     - +6.4 ps
    * - Hold, FF (sign-off)
      - +12.2 ps
      - +12.0 ps
+     - +12.3 ps
    * - Static IR drop, VDD and VSS
      - 2.11% and 1.72%
      - 1.76% and 1.54%
+     - 1.76% and 1.53%
+   * - Clock late skew at SS
+     - not measured
+     - 48.0 ps
+     - 29.7 ps
    * - Router markers
      - 4
+     - 0
      - 0
    * - Sign-off
      - FAIL (routing, ir, lock, record)
      - PASS, 28 checks
+     - PASS, 28 checks, recorded
 
-The worst setup path of both runs is the block's: the idle ``scan_in`` port in func into a
-ring-node scan flop, behind the hold buffers that shift-mode repair puts on it
-(``scan_in[6]`` to ``symbol_len[1]`` in X1 and to ``config_hold[109]`` in X2). The runs are
+The worst setup path of the three runs is the block's: the idle ``scan_in`` port in func
+into a ring-node scan flop, behind the hold buffers that shift-mode repair puts on it
+(``scan_in[6]`` to ``symbol_len[1]`` in X1, to ``config_hold[109]`` in X2 and to
+``config_hold[73]`` in X5). The worst path inside ``clk`` in X5 has +29.4 ps. The runs are
 recorded in *Four-engine derivative runs*.
 

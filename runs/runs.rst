@@ -208,6 +208,28 @@ specification's clock uncertainty. Area is the standard-cell area of the placed 
      - 0
      - 97,548
      - 13,731.4
+   * - X4
+     - fc27edb
+     - derivative, clock rebalanced
+     - 4
+     - +26.5
+     - 0
+     - +11.7 ps
+     - none
+     - 0
+     - 97,170
+     - 13,743
+   * - X5
+     - 47f4d19
+     - derivative, reload fix, recorded
+     - 4
+     - +6.4
+     - 0
+     - +12.3 ps
+     - none
+     - 0
+     - 97,023
+     - 13,687.6
 
 P1 and P2 ran on 05f86a7 with the configuration ring's RTL as it stood before its commit
 (48f4944), which changed it only in the register write of the report shapes. P3 likewise ran
@@ -217,8 +239,9 @@ leaves short of tracks, and DRC counts the router's markers and the deck's viola
 ended global routing with 24 edges over the router's derated capacity, each with free tracks,
 and the ECO's global routing in E1 to E5 with 44. E1 to E5 are whole sign-offs of the ECO'd
 block (``signoff/csi_engine_eco1.toml``). X1 to X3 are whole sign-offs of the four-engine
-derivative (``signoff/csi_engine_x4.toml``); X1's global routing log was not kept, and X2's and
-X3's ended with 21 edges over the derated capacity, each with free tracks.
+derivative (``signoff/csi_engine_x4.toml``); X1's global routing log was not kept, X2's and
+X3's ended with 21 edges over the derated capacity and X5's with 25, each with free tracks. X4's
+global routing log was overwritten by X5's.
 Cell area is the sign-off command's standard-cell area of the routed block, and placed cells its
 count of the routed block's instances from S1 on.
 
@@ -237,8 +260,8 @@ Records
   sensor timing in the router's timer.
 * ``release.rst``: S6, the release run of release 1.0, and E5, the release run of release 1.1,
   each with the release bars.
-* ``x4.rst``: X1 to X3, the four-engine derivative's trial synthesis, placement, first full pass
-  and sign-off, with its placed and routed pictures (``place_x4.png``, ``route_x4.png``).
+* ``x4.rst``: X1 to X5, the four-engine derivative's trial synthesis, placement, first full pass,
+  sign-off, clock rebalancing and reload fix, with its placed and routed pictures (``place_x4.png``, ``route_x4.png``).
 * ``eco1.rst``: E1 to E4, the ECO that adds the droop statistics registers, with the block before
   and after it and its pictures (``route_eco1.png``, and ``route_eco1_area.png`` with the ECO's
   cells marked).

@@ -61,75 +61,124 @@ Sign-off runs
      - ``make x4-signoff`` on the tree of beb652e: a fresh build, the whole sign-off and
        every project check in one target. The routed DEF equals X2's (sha256 046486c1), the
        ``record`` check found all 16 figures as X2 recorded them, 29 checks passed, and the
-       target's own checks all passed (``signoff_x4.txt``). It took 33 minutes.
+       target's own checks all passed. It took 33 minutes.
+   * - X4
+     - PASS
+     - The clock branches balanced with the trunk layer's wire values (``x4/flow/cts.tcl``),
+       on the tree of fc27edb. On X2 the branches' mean arrivals at SS lay 40 ps apart once
+       routed, from 259.8 ps under the report formatter's clock gate to 299.2 ps under
+       engine 2's, although the tree had padded them to within 6 ps. The placement estimate
+       prices the nets above the leaves, which run on M6 and M7, with the signal wire's
+       values, and the farther a clock gate or tap stood from the centre buffer, the later
+       it looked: 31.6 ps too late at the report formatter's gate, 26.6 ps at engine 1's.
+       Priced with M7's values the same database came within 6.2 ps of the sign-off
+       parasitics at every gate and tap. The rebalanced tree keeps its insertion under the
+       limit. 29 checks passed, with the record of X2 held: setup +26.5 ps, hold +11.7 ps,
+       IR 1.76% and 1.54%. The router's extraction gave a late skew of 35.9 ps at SS, where
+       X2's gave 59.4 ps.
+   * - X5
+     - PASS
+     - With ``--record``, on the tree of 47f4d19: the RTL patch that opens the ports only on
+       a configuration transfer that left the ring after the core reset ended, with X4's
+       clock tree. The reset case's write check, run on the earlier RTL, saw the first
+       trigger after a held core reset judged against the CPU_TOTAL from before the write
+       (*Batura-CSI verification*, Reset cases). Synthesis gave 85,112 standard cells, and
+       the layout 97,023 cells at 62.5%. 28 checks passed: setup +6.4 ps (func SS, on
+       ``scan_in[6]`` into the ring's hold register, behind two hold buffers of shift mode),
+       the worst path inside ``clk`` +29.4 ps, hold +12.3 ps (FF), IR 1.76% and 1.53%, no
+       router marker, 157.8 mW. The bench of this run had the patches up to 50 and the RTL
+       patch, because the reset cases were being rewritten for the patched RTL; with them,
+       ``--only design,bench,coverage,mutants`` passed on the same RTL (12 runs, coverage
+       99.7%, mutants 28 of 30 and 19 of 20). Every project check passed on its layout and
+       parasitics.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Figure
      - X1
      - X2
+     - X5
      - Limit or target
    * - Setup, func SS
      - +9.8 ps
      - +17.9 ps
+     - +6.4 ps
      - >= 0
    * - Hold, FF, both modes
      - +12.2 ps
      - +12.0 ps
+     - +12.3 ps
      - >= 0
    * - VDD and VSS drop
      - 2.11%, 1.72%
      - 1.76%, 1.54%
+     - 1.76%, 1.53%
      - 2%
    * - Sensor pins, VDD and VSS
      - 0.66%, 0.75%
      - 0.72%, 0.82%
+     - 0.71%, 0.81%
      - 2%
    * - Router markers
      - 4
      - 0
      - 0
-   * - Clock skew over registers (sign-off)
-     - 41.0 ps
-     - 43.6 ps
-     - 60 ps
+     - 0
+   * - Clock late skew at SS over every sink (sign-off parasitics)
+     - not measured
+     - 48.0 ps
+     - 29.7 ps
+     - 45 ps target, 60 ps limit
+   * - Clock late insertion at SS, largest
+     - not measured
+     - 307.2 ps
+     - 278.7 ps
+     - 380 ps
    * - Power
      - 158.8 mW
      - 158.4 mW
+     - 157.8 mW
      -
    * - Crossbar stage 4, worst engine
      - 123.6 ps
      - 98.8 ps
+     - 103.9 ps
      - >= 0
 
-Project checks on X2
+Project checks on X5
 ====================
 
-Each ran on the routed block of X2 and, where timing is involved, on the parasitics of its
-sign-off run, and again in X3 with the same results.
+Each ran on the routed block of X5 and, where timing is involved, on the parasitics of its
+sign-off run. X2's figures, which these replace, are in the table above.
 
 * Floorplan check on the placed and the routed DEF: 19 of 19 passed, utilization 61.5% and
-  62.6%, SLVT 5.4% placed and 7.1% routed, pins on their edges, M7 the top signal layer.
+  62.5%, SLVT 4.8% placed and 5.7% routed, pins on their edges, M7 the top signal layer.
 * Scan balance and shift: 16 chains of 1,214 and 1,215 flops, and the shift simulation of the
   routed netlist passes through every chain.
-* Clock insertion and skew over every flop, SRAM and the sensor pin, at SS: at most 307.2 ps
-  late insertion and 48.0 ps late skew; at FF 207.8 ps and 40.5 ps
-  (``clock_report_x4.txt``).
-* IR at the sensor pins: 0.72% (VDD) and 0.82% (VSS).
-* Sensor interface in both modes: input hold at least 16.4 ps (FF), setup at least 530.8 ps
-  (SS); output hold at least 65.3 ps (``sensor_timing_x4.txt``).
-* Equivalence of the routed netlist with the derivative's RTL: proved in 47 s.
-* Alarm latency on the derivative's RTL: 3 cycles over 27 alarms with reads in flight, and
+* Clock insertion and skew over every flop, SRAM and the sensor pin: at SS at most 278.7 ps
+  late insertion and 29.7 ps late skew, at FF 189.7 ps and 34.0 ps
+  (``clock_report_x4.txt``). The latest sink is still a sum SRAM.
+* IR at the sensor pins: 0.71% (VDD) and 0.81% (VSS).
+* Sensor interface in both modes: input hold at least 16.4 ps (FF), setup at least 536.6 ps
+  (SS); output hold at least 69.1 ps (``sensor_timing_x4.txt``).
+* Equivalence of the routed netlist with the derivative's RTL: proved in 74 s.
+* Alarm latency on the derivative's RTL: 3 cycles over 28 alarms with reads in flight, and
   no control output unknown after a power-up from unknown state (``make x4-sims``).
-* Crossbar timing: stage 1 at least 139.5 ps and stage 4 at least 98.8 ps over the four
-  engines (``make x4-crossbar-timing``).
+* Crossbar timing: stage 1 at least 131.4 ps and stage 4 at least 103.9 ps over the four
+  engines (``crossbar_x4.txt``).
+* Hand-off views and their read-back: 0 of 11 steps failed (``make x4-views-check``).
+* The routed DEF's hash, db84a718, is the one that ``x4/released_def.sha256`` holds for
+  release 1.2 (``make x4-released-check``).
 
 The scan shift and reset simulations now take the top's name. Each was seen to fail on a bad
 one: the shift test given ``csi_engine`` for the derivative's netlist stops with "netlist module
 is csi_engine_x4, not csi_engine", and the reset simulation given a top that doesn't exist fails
 ``reset_x``. The crossbar report is a report only, and fails only when it finds no engine.
 
-Not run on the derivative: the hand-off views and their read-back, which come with its
-release.
+The views are those of the block with a shift-mode Liberty of each corner added, as release
+1.1 has them, and ``make x4-views-check`` reads them back in the block's eight steps and three
+more for the shift models. On a copy of the views without the slow shift model the target
+failed with "views check: shift slow: can't read build/x4_views_bad/csi_engine_x4_shift_slow.lib"
+and "views check: 1 of 11 steps failed".
