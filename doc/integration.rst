@@ -24,12 +24,9 @@ a few figures. On E5's sign-off parasitics the ``clk`` insertion at SS is 221.9,
 (``runs/clock_report_eco1.txt``), the static IR drop is 1.77% on ``VDD`` and 1.72% on
 ``VSS``, and the sensor interface's worst hold margin is 14.9 ps (``runs/sensor_timing_eco1.txt``).
 
-The four-engine derivative ``csi_engine_x4`` is not released, and these notes don't cover it
-yet. Its ports and pin order are this block's, on the same edges, at 244.512 x 203.040 um
-(``build/csi_engine_x4/pin_order.txt`` after ``make x4-floorplan``), and its clock figures
-differ: on its sign-off run X2 the ``clk`` insertion at SS is 238.4, 268.8 and 285.5 ps (min,
-mean and max), late at most 307.2 ps with 48.0 ps of skew (``runs/clock_report_x4.txt``). Its
-hand-off views come with its release.
+Release 1.2 adds the four-engine derivative ``csi_engine_x4``, a block of its own with
+the same ports, pin order, clocks, modes and sensor. What changes for you is given under
+Four-engine derivative below.
 
 Clocks
 ======
@@ -493,6 +490,114 @@ corner. Time scan shift at your top with these, and func with the others. ``make
 eco-views-check`` reads every view back, the shift models under the shift SDC, in
 eleven steps. The chain order of release 1.1 is
 ``build/csi_engine_eco1/scan_chains.txt``.
+
+Four-engine derivative
+======================
+
+``csi_engine_x4`` (release 1.2) has four matrix engines and 32 SRAMs. You integrate it
+as the block above, with the differences below. Its figures come from run X5, the
+derivative's sign-off on the routed DEF that release 1.2 holds (sha256 db84a718), with
+the clock figures from ``make x4-clock-insertion`` on that run's parasitics
+(``runs/clock_report_x4.txt``).
+
+The outline is 244.512 x 203.040 um (49,646 um2), 9.072 um wider and 6.48 um taller than
+the block's. Every pin is on the same edge and layer as in the block and in the same
+order. Each interface keeps its span, measured from the middle of its edge, and the
+placer sets the pins inside it, so take the positions from the derivative's own
+``pin_order.txt``:
+
+.. list-table:: Pin ranges along each edge, in um
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - ``csi_engine``
+     - ``csi_engine_x4``
+   * - North (x)
+     - 119
+     - 76.332 to 145.260
+     - 85.932 to 162.252
+   * - South (x)
+     - 36
+     - 116.172 to 119.532
+     - 102.348 to 105.708
+   * - West (y)
+     - 82
+     - 114.704 to 125.072
+     - 114.576 to 124.944
+   * - East (y)
+     - 34
+     - 92.816 to 97.040
+     - 81.552 to 85.776
+
+``clk`` is at x = 122.268 um on the north edge and ``clk_ring`` at x = 102.348 um on
+the south edge.
+
+The clock tree has the block's structure, with its branches balanced on the wire values
+of the layers that the upper tree is routed on. Balance your interface registers to
+these insertion figures over the flops:
+
+.. list-table:: Insertion in ps, over every flop, SRAM and the sensor pin (X5)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Min
+     - Mean
+     - Max
+   * - ``clk``
+     - SS
+     - 230.0
+     - 238.6
+     - 259.8
+   * - ``clk``
+     - FF
+     - 144.7
+     - 157.1
+     - 177.3
+   * - ``clk_ring``
+     - SS
+     - 235.9
+     - 241.2
+     - 242.2
+   * - ``clk_ring``
+     - FF
+     - 154.6
+     - 158.0
+     - 161.0
+
+With the late derate the largest ``clk`` insertion is 278.7 ps at SS and the skew
+29.7 ps. The latest sink is a sum SRAM and the earliest a flop of the reduction. The
+ring tree is built to the core tree's insertion, as in the block. The SDC and its
+budgets' reference pins are the block's, and the Liberty views carry the insertion in
+their clock-tree arcs.
+
+The supply pins are the M9 straps at the block's pitch and offsets, 37 on ``VDD``
+(x = 8.36 + 6.4k um, k = 0 to 36) and 38 on ``VSS`` (x = 5.16 + 6.4k um, k = 0 to 37),
+running the core height from y = 2.151 um. The grid is the block's, except that the M7
+strap pairs start 5.7 um from the core edge instead of 0.3 um, so that no pair runs
+beside the clock trunk on this outline's centre line. The IR figures assume the block's
+bump pattern, which on this outline gives five rows of 11 bumps again, 30 on ``VDD``
+and 25 on ``VSS``, fed at 75 and 60 points (``signoff/csi_engine_x4_power.toml``). With
+157.8 mW the drop is 1.76% on ``VDD`` at the report-state SRAM and 1.53% on ``VSS`` at
+a report buffer. The job and report-state SRAMs stand on the last bump row, where a
+``VSS`` bump meets a ``VDD`` bump, because at the north edge, 19 um beyond that row,
+the job SRAM dropped 2.11%.
+
+The sensor and its views are unchanged. Its site is at 45% of the width and 55% of the
+height, 110.0 um and 111.7 um from the south-west corner, with the same 4 um keep-out
+and blockages. Its supply pins drop 0.71% and 0.81%, and its interface's worst hold
+margin is 16.4 ps at FF (``runs/sensor_timing_x4.txt``).
+
+``make x4-views`` writes the same views as release 1.1 into
+``build/csi_engine_x4/views``, named ``csi_engine_x4``, with a Liberty of each mode at
+each corner, and ``make x4-views-check`` reads them back in eleven steps. The scan
+chains are 16 of 1,214 and 1,215 flops, in ``build/csi_engine_x4/scan_chains.txt``.
+
+After a power-up the ready outputs rise later than in the block, because the
+derivative's core copies open the ports only on a configuration transfer that left the
+ring after the core reset ended. The Batura-CSI interface gives the bounds under Ready
+after a power-up.
 
 Estimates
 =========
