@@ -182,3 +182,49 @@ The views are those of the block with a shift-mode Liberty of each corner added,
 more for the shift models. On a copy of the views without the slow shift model the target
 failed with "views check: shift slow: can't read build/x4_views_bad/csi_engine_x4_shift_slow.lib"
 and "views check: 1 of 11 steps failed".
+
+DRC draws on the release layout
+===============================
+
+The sign-off's DRC deck runs on 105 of the die's 525 windows, drawn by its seed. On the
+routed DEF of release 1.2 (sha256 db84a718, run X5) four further draws ran, each as::
+
+    signoff run -j 3 signoff/csi_engine_x4.toml --only drc --seed N --out build/signoff/x4_drc_seedN
+
+for N = 1 to 4. Each window was identified by the centre of the V1 shapes in the window
+layout that the deck read (``drc/window*.gds`` of each run, read with KLayout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 20 42
+
+   * - Draw
+     - Windows
+     - Judged markers
+     - Markers in rules that stock blocks break
+   * - X5 (default seed)
+     - 105
+     - 0
+     - 100,987
+   * - Seed 1
+     - 105
+     - 0
+     - 107,105
+   * - Seed 2
+     - 105
+     - 0
+     - 102,626
+   * - Seed 3
+     - 105
+     - 0
+     - 105,931
+   * - Seed 4
+     - 105
+     - 0
+     - 104,495
+
+Together the five draws covered 271 of the 525 windows, and none found a marker of a class
+that a stock block doesn't break. Every draw's markers lie in the same 15 rules:
+LIG.LISD.S.7, LIG.S.4-5, LIG.SDT.S.8, M1.S.2, M4.S.3, M4.S.4, M4.S.5, M5.S.5, V0.S.1, V1.S.4
+and the via enclosure rules V2.M3.AUX.2 and V4.M5.AUX.2 to V7.M8.AUX.2. The other 254 windows
+were not checked by the deck.
