@@ -1094,11 +1094,10 @@ assertions of the block hold each read of each engine to it.
 Stages 1 and 4 carry the crossbar's wires, from the engine's address register to
 the bank request registers in a pin channel, and from the bank output registers
 back across the die to the engine's operand register. The table gives each engine's
-worst path of each stage on the routed layout of run X2, with sign-off's parasitics
+worst path of each stage on the routed layout of run X5, with sign-off's parasitics
 at the slow corner (``make x4-crossbar-timing``), and the distance between the two
-registers. Both stages keep at least 98 ps of slack, so the crossbar needs no extra
-pipeline stage. The derivative's worst path between core registers, in an engine's
-power stage, has 45.6 ps.
+registers. Both stages keep at least 103 ps of slack, so the crossbar needs no extra
+pipeline stage. The derivative's worst path between core registers has 29.4 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1109,25 +1108,25 @@ power stage, has 45.6 ps.
      - Stage 4 slack
      - Distance
    * - 0
-     - 166.2 ps
-     - 69.1 um
-     - 106.6 ps
-     - 114.5 um
+     - 163.8 ps
+     - 59.0 um
+     - 129.0 ps
+     - 40.7 um
    * - 1
-     - 141.2 ps
-     - 71.5 um
-     - 117.6 ps
-     - 31.2 um
+     - 131.4 ps
+     - 73.0 um
+     - 103.9 ps
+     - 76.0 um
    * - 2
-     - 139.5 ps
-     - 69.0 um
-     - 98.8 ps
-     - 113.1 um
+     - 144.6 ps
+     - 53.4 um
+     - 111.3 ps
+     - 81.9 um
    * - 3
-     - 171.3 ps
-     - 70.1 um
-     - 126.4 ps
-     - 105.8 um
+     - 181.0 ps
+     - 47.5 um
+     - 115.0 ps
+     - 155.3 um
 
 On run X1, with the scheduler's SRAMs at the north edge, stage 4 reached 181 um
 between the two registers with 144 ps of slack, so the slack follows the logic
@@ -1193,9 +1192,9 @@ each SRAM 3.4 mW at 1.2 GHz, 108 mW for all 32, which is above the assumption, s
 in the block no SRAM power is added on top of the views, and the sensor's 0.5 mW is
 added in the IR analysis. The IR limit is 2% on each rail, at the sensor's pins too,
 and the feed points are the block's bump pattern over the derivative's outline: 30 VDD
-and 25 VSS bumps, the same rows 43.2 um apart from 10.8 um up. On run X2, at 158.4 mW,
-the drop is 1.76% on VDD at the report-state SRAM and 1.54% on VSS at a report buffer,
-and 0.72% and 0.82% at the sensor's pins.
+and 25 VSS bumps, the same rows 43.2 um apart from 10.8 um up. On run X5, at 157.8 mW,
+the drop is 1.76% on VDD at the report-state SRAM and 1.53% on VSS at a report buffer,
+and 0.71% and 0.81% at the sensor's pins.
 
 Scan
 ----
@@ -1231,7 +1230,7 @@ at 62% utilization, 1.2 wide by 1 high, with the core 2.16 um inside the die edg
 
 The die area is 49,645.7 um2. Rounding to the nearest step, the block's rule, leaves
 the core at 47,731 um2, 0.4% under the derived core area, so the cells take 62.2% of it
-before repair. Placement reached 61.5% utilization and routing 62.6% (run X2). The
+before repair. Placement reached 61.5% utilization and routing 62.5% (run X5). The
 outline is frozen at 244.512 x 203.040 um in ``x4/flow/settings.tcl``, and is the
 figure for the die area goal: 49,646 um2.
 
