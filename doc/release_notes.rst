@@ -2,6 +2,119 @@
 Batura-CSI release notes
 ==========================
 
+Release 1.2
+===========
+
+Release 1.2 is commit b7350e5. It adds the four-engine derivative ``csi_engine_x4``, the
+statement of work's planned configuration: release 1.1's function with four matrix engines
+and 32 SRAMs, as a block of its own at 244.512 x 203.040 um, with the block's ports, pin
+order, clocks, modes and sensor. The derivative is built from the released sources with
+release 1.1's patches and those of ``x4/patches``, and laid out from ``x4/flow``. Releases
+1.0 and 1.1 are unchanged in it: ``make`` and ``make eco`` rebuild their routed DEFs with
+their hashes (592ff5fb and be9029bb), and ``make x4-route`` builds the derivative's, whose
+hash ``x4/released_def.sha256`` holds (db84a718).
+
+The release run, X6, ran ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of
+b7350e5. It rebuilds and signs off releases 1.0 and 1.1 as for release 1.1, then builds the
+derivative from scratch, checks its DEF hash, writes and reads back its views, proves its
+routed netlist equal to its RTL, signs it off with the release bars and runs every project
+check on it. It ended in:
+
+.. code-block:: text
+
+   SIGNOFF PASS csi_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   released DEF: PASS: sha256 592ff5fb072c3f5e395d59f1cf7d5721a2ec83079fc3041f2e366c6e8c64d473 as at release 1.0
+   SIGNOFF PASS csi_engine_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   derivative DEF: PASS: sha256 db84a718cb661c1bd6f8996ee977c127135af51b3697f22b3c5b70d68125ea9b as at release 1.2
+   SIGNOFF PASS csi_engine_x4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff target: 0 check(s) failed
+
+``runs/release.rst`` records the run, ``runs/x4.rst`` the derivative's runs, and
+``runs/signoff_x4.txt`` holds the command's summary of the derivative.
+
+Changes from 1.1
+----------------
+
+* The derivative, with its specification (Four-engine derivative), its integration notes,
+  its views and its own sign-off configuration and limits (``signoff/csi_engine_x4.toml``).
+* Its clock tree balances the branches with the wire values of M7, the layer of the upper
+  tree, because the placement estimate prices clock nets with the signal wire's values.
+  The late skew at SS fell from 48.0 ps to 29.7 ps.
+* Its core copies of the writable registers turn valid only on a configuration transfer
+  that left the ring after the core reset ended, so a ring write made during a held core
+  reset is in effect when the ports open. The ready outputs rise one round trip of the
+  crossing later than in the block (Batura-CSI interface, Ready after a power-up). The
+  released blocks keep their behaviour, which the interface now states.
+* The derivative's bench adds the reset cases: a ring write during a held core reset, the
+  ready rise held to its bound in both orders of the resets, and the first status read
+  after the undefined window.
+* ``make x4-views`` and ``make x4-views-check`` write the derivative's views, with a
+  Liberty of each mode at each corner, and read them back in eleven steps.
+
+Figures of the derivative, run X6
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - X6
+   * - Setup slack, both modes, all corners
+     - +6.4 ps (func, SS, ``scan_in[6]`` into the ring's hold register); +29.4 ps inside
+       ``clk``; TNS 0
+   * - Hold slack
+     - +12.3 ps (FF)
+   * - Die area and utilization
+     - 49,645.7 um2 (goal at most 49,646); 61.5% placed, 62.5% routed
+   * - Cells
+     - 85,112 standard cells synthesized; 97,023 routed (limit 164,000); standard-cell
+       area 13,687.6 um2
+   * - SLVT share
+     - 5.7% of the routed cells
+   * - Power, func at TT
+     - 157.8 mW
+   * - Static IR drop
+     - VDD 1.76%, VSS 1.53%; sensor pins 0.71% and 0.81%
+   * - ``clk`` insertion and skew at SS
+     - late at most 278.7 ps, skew 29.7 ps, over every flop, SRAM and the sensor pin
+   * - Scan chains
+     - 16 chains of 1,214 and 1,215 flops; shift simulation passes
+   * - Alarm latency
+     - 3 cycles over 28 alarms
+   * - Candidate cycles
+     - 512 (goal at most 512)
+   * - Mutants caught; coverage
+     - 28 of 30 and 19 of 20; 99.7% of lines and branches
+
+Known limits of 1.2
+-------------------
+
+The known limits of releases 1.0 and 1.1 below hold for the derivative too, and these are
+its own or its figures:
+
+* **SRAM views are typical only**, as for the block, so the derivative's SRAM timing and
+  power, the SRAM arcs of its Liberty and its IR drop are estimates.
+* **One RC corner.** The three SPEF files differ only in rounding.
+* **DRC draws.** The deck ran on 105 of the 525 windows in each draw. Five draws on the
+  release layout, the default and seeds 1 to 4, covered 271 windows together with no judged
+  marker. The other 254 windows were not checked (``runs/x4.rst``, DRC draws).
+* **LVS traced only.** The kit has no LVS deck, so the LVS check traced the GDS's metal and
+  vias to the cells' pins without extracting devices. The SRAMs are black boxes taken as
+  their LEF pins, and the sensor is traced to its pins only.
+* **Equivalence partly sampled.** The sign-off's RTL check rests about 1,010 of 60,583
+  compare points, bits of the engines' products, on 20,000 random cycles. ``make
+  x4-equiv`` proves the routed netlist equal to the RTL through the synthesized netlist
+  with ``scan_en`` held at 0.
+* **Mutant survivors.** The three survivors of the default draw are release 1.0's, with
+  the reasons in the verification document.
+* **Thin setup margin.** The worst setup path, +6.4 ps, is the idle ``scan_in[6]`` port
+  in func into a ring-node scan flop, behind two hold buffers of shift mode. The worst
+  path inside ``clk`` has +29.4 ps.
+* **Ready rise bound checked in part.** The bench checks the ready rise only for resets
+  that end about 3,000 cycles apart, and its simulation shows no metastability, so the
+  bound's extra edge for each synchronizer is derived, not seen.
+
 Release 1.1
 ===========
 

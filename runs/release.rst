@@ -2,6 +2,51 @@
 Release runs
 ============
 
+Release 1.2, run X6
+===================
+
+X6 is the run of release 1.2. It ran from a clean clone of commit b7350e5, with ``build`` a
+link to an empty scratch folder::
+
+    make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release
+
+The target rebuilt release 1.0 and the ECO of release 1.1 and signed both off with the
+release bars, as in E5, and then did the same for the four-engine derivative: a fresh build
+from its patched sources through routing and the GDS, the check of its DEF hash against
+``x4/released_def.sha256``, its feed points, its views and their read-back, the equivalence of
+its routed netlist with its RTL, its whole sign-off with the release bars, and every project
+check on it. It took 91 minutes on 8 threads. The three routed DEFs have the hashes of their
+releases: 592ff5fb... (1.0), be9029bb... (1.1) and db84a718... (1.2), the last equal to X5's.
+
+The ends of the three sign-offs and of the target::
+
+    SIGNOFF PASS csi_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    released DEF: PASS: sha256 592ff5fb072c3f5e395d59f1cf7d5721a2ec83079fc3041f2e366c6e8c64d473 as at release 1.0
+    SIGNOFF PASS csi_engine_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    derivative DEF: PASS: sha256 db84a718cb661c1bd6f8996ee977c127135af51b3697f22b3c5b70d68125ea9b as at release 1.2
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS csi_engine_x4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    derivative sign-off: 0 check(s) failed
+    signoff target: 0 check(s) failed
+
+Nothing was pending, so the release bars passed with nothing open at any level. Each record
+check held its 16 figures within 2%: release 1.0's of S6, the ECO's of E4 and the
+derivative's of X5, whose figures X6 repeated exactly (setup +6.4 ps, hold +12.3 ps, 157.8 mW,
+85,112 synthesized cells). Release 1.0 and 1.1 gave the figures of S6 and E5 again, with every
+project check passed, the views read back in 8 and 11 steps and both routed netlists proved
+equal to their RTL.
+
+On the derivative every project check passed: the views read back in 11 of 11 steps, the
+routed netlist was proved equal to its RTL in 47 s, the feed points equal
+``signoff/csi_engine_x4_power.toml``, the clock insertion on the run's parasitics is late at
+most 278.7 ps with 29.7 ps of skew at SS and 189.7 ps with 34.0 ps at FF, the sensor pins drop
+0.71% and 0.81%, the floorplan check passed 19 of 19 on the placed and the routed DEF, the 16
+chains of 1,214 and 1,215 flops shift, the alarm latency is 3 cycles over 28 alarms, the
+four-state reset passes, and the crossbar's stage 4 keeps at least 103.9 ps. The command's
+summary is ``signoff_x4.txt``, and the reports of X5, ``clock_report_x4.txt``,
+``sensor_timing_x4.txt``, ``crossbar_x4.txt`` and ``worst_paths_x4.txt``, hold for X6's
+identical layout and parasitics.
+
 Release 1.1, run E5
 ===================
 
