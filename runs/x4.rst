@@ -177,6 +177,61 @@ one: the shift test given ``csi_engine`` for the derivative's netlist stops with
 is csi_engine_x4, not csi_engine", and the reset simulation given a top that doesn't exist fails
 ``reset_x``. The crossbar report is a report only, and fails only when it finds no engine.
 
+Hand-off views
+==============
+
+``make x4-views`` wrote the derivative's views from X5's routed database, and ``make
+x4-views-check`` read them back in 11 of 11 steps, as X6 did again from its clean clone. The
+LEF is 244.512 x 203.040 um with 273 pins, equal to the DEF in outline, names, directions,
+layers and shapes (155 pins on M5, 116 on M6, VDD and VSS on M9). The GDS has one top cell
+``csi_engine_x4`` at the origin with every pin labelled on its LEF layer inside its LEF shape.
+The netlist links with 271 ports equal to the LEF's signal pins, and each SPEF annotates every
+loaded net. Each corner's Liberty, func and shift, links in a top of its own and has the LEF's
+271 signal pins. The top's timer read these port figures from the func Liberty, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Corner
+     - Clock
+     - Setup, largest
+     - Hold, largest
+     - Clock to output, latest
+     - Clock to output, earliest
+   * - slow
+     - clk
+     - 86.4
+     - 130.2
+     - 689.3
+     - 329.5
+   * - slow
+     - clk_ring
+     - 177.5
+     - 161.2
+     - 678.2
+     - 420.5
+   * - typical
+     - clk
+     - 36.4
+     - 106.3
+     - 509.6
+     - 242.5
+   * - fast
+     - clk
+     - 12.0
+     - 103.2
+     - 411.1
+     - 193.0
+
+The hold and clock-to-output figures hold the clock insertion, as for the block. The slow
+Liberty's ``clk`` tree arcs run from 206.6 to 238.1 ps (min) and 251.1 to 282.6 ps (max) over
+its input transitions, against sign-off's 230.0 ps min and 259.8 ps max at SS without
+derates. The views are written on the router's extraction, not on sign-off's, and no step
+compares the Liberty's arcs with sign-off's port paths number by number. Not read back
+either: the two written SDC files, for which the timing steps read ``constraints/func.sdc``
+and ``constraints/shift.sdc``, and ``pin_order.txt``, a copy of the floorplan's table.
+
 The views are those of the block with a shift-mode Liberty of each corner added, as release
 1.1 has them, and ``make x4-views-check`` reads them back in the block's eight steps and three
 more for the shift models. On a copy of the views without the slow shift model the target
