@@ -5,7 +5,10 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 TOP := csi_engine
-BUILD := build/$(TOP)
+# A sign-off level's name, which names its build folder and sign-off run. A speed grade keeps its design's top.
+LEVEL := $(TOP)
+BUILD := build/$(LEVEL)
+SIGNOFF_RUN := build/signoff/$(LEVEL)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 KIT_LIBS := $(PLATFORM)/lib/NLDM
@@ -73,7 +76,7 @@ $(BUILD)/stamps/synth: $(RTL) $(SDC) tools/synth.tcl tools/tools.mk $(SLOW_LIBS)
 $(NETLIST): $(BUILD)/stamps/synth
 	@mkdir -p $(BUILD)/logs
 	SYNTH_TOP=$(TOP) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(BUILD)/reports \
-	SYNTH_SOURCES="$(RTL)" SYNTH_SDC=constraints/func.sdc \
+	SYNTH_SOURCES="$(RTL)" SYNTH_SDC=$(firstword $(SDC)) \
 	SYNTH_LIBS="$(call kit_libs,SS)" SYNTH_MACRO_LIBS="$(SRAM_LIBS) views/droop_sensor_ss.lib" \
 	SYNTH_TECH_LEF=$(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
@@ -177,7 +180,7 @@ $(BUILD)/reports/%_clock.txt: $(BUILD)/%.odb flow/clock_check.tcl scripts/clock_
 
 # Insertion of the routed block on the parasitics of the last whole sign-off run, for the chip's clock tree.
 # That run must have read this very layout, because its SPEF files would otherwise annotate another one.
-CLOCK_SIGNOFF := build/signoff/$(TOP)
+CLOCK_SIGNOFF := $(SIGNOFF_RUN)
 .PHONY: clock-insertion
 clock-insertion: $(BUILD)/reports/6_final_clock_signoff.txt
 
@@ -333,7 +336,7 @@ scan-shift: $(BUILD)/6_final.odb
 
 # Droop sensor interface timing in both modes at the slow and fast corners, on the parasitics of
 # the last whole sign-off run
-SENSOR_SPEF_DIR := build/signoff/$(TOP)/parasitics
+SENSOR_SPEF_DIR := $(SIGNOFF_RUN)/parasitics
 sensor-timing: $(BUILD)/6_final.odb
 	@for mode in func shift; do for corner in SS FF; do \
 	  libs=$$SLOW_LIBS; [ $$corner = FF ] && libs=$$FAST_LIBS; \
@@ -353,15 +356,15 @@ crossbar-timing: $(BUILD)/6_final.odb
 
 # Feed points of the IR check under the package bumps, which follow the routed M9 straps
 power-sources: $(BUILD)/6_final.odb
-	python3 scripts/power_sources.py $(BUILD)/6_final.def signoff/$(TOP)_power.toml
+	python3 scripts/power_sources.py $(BUILD)/6_final.def signoff/$(LEVEL)_power.toml
 
 # Worst setup, hold and crossing paths of the last whole sign-off run
 worst-paths: $(BUILD)/6_final.odb
 	@mkdir -p $(BUILD)/reports
-	PATHS_MODE=func PATHS_CORNER=SS PATHS_LIBS="$(SLOW_LIBS)" PATHS_RUN=build/signoff/$(TOP) \
+	PATHS_MODE=func PATHS_CORNER=SS PATHS_LIBS="$(SLOW_LIBS)" PATHS_RUN=$(SIGNOFF_RUN) \
 	  PATHS_ODB=$(BUILD)/6_final.odb PATHS_REPORT=$(BUILD)/reports/crossing_paths.txt \
 	  $(LAYOUT) scripts/worst_paths.tcl
-	python3 scripts/worst_paths.py build/signoff/$(TOP) $(BUILD)/reports/crossing_paths.txt \
+	python3 scripts/worst_paths.py $(SIGNOFF_RUN) $(BUILD)/reports/crossing_paths.txt \
 	  $(BUILD)/reports/worst_paths.txt --label "of commit $$(git rev-parse --short HEAD)"
 
 # Every test of the project, as CI runs it
@@ -370,7 +373,7 @@ test:
 
 # Constraint and tap checks on the placed block
 early: $(BUILD)/3_place.odb
-	signoff run -j $(THREADS) signoff/$(TOP).toml --early $(BUILD)/3_place.def
+	signoff run -j $(THREADS) signoff/$(LEVEL).toml --early $(BUILD)/3_place.def
 
 check: $(BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py $(BUILD)/3_place.def
@@ -426,3 +429,6 @@ include eco/handoff.mk
 
 # The four-engine derivative
 include x4/x4.mk
+
+# The four-engine derivative's 1.3 GHz speed grade
+include x4_1300/x4_1300.mk

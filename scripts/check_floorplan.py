@@ -33,9 +33,9 @@ class CheckError(Exception):
 
 
 def read_settings(path, variant=""):
-    """Plain 'set name value' lines of the flow settings, then of a derivative's."""
+    """Plain 'set name value' lines of the flow settings, then of a derivative's files in their order."""
     values = {}
-    for name in [path] + ([variant] if variant else []):
+    for name in [path] + variant.split():
         with open(name) as handle:
             for line in handle:
                 match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
