@@ -52,7 +52,9 @@ SENSOR_GDS := build/views/droop_sensor.gds
 PYTHON_EXE ?= /opt/eda/bin/python3
 
 SDC := constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
-FLOW_SETTINGS := flow/settings.tcl $(FLOW_VARIANT) $(FLOW_VARIANT_SCRIPTS)
+# Data files that a derivative's scripts read, such as a pin table
+FLOW_VARIANT_DATA :=
+FLOW_SETTINGS := flow/settings.tcl $(FLOW_VARIANT) $(FLOW_VARIANT_SCRIPTS) $(FLOW_VARIANT_DATA)
 TIMED_STAGE := $(SDC) $(FLOW_SETTINGS) $(LAYOUT_HOOKS) flow/scenes.tcl flow/wire_rc.tcl
 
 .PHONY: all synth floorplan scan place cts grt droute final gds route picture clock-check views views-check equiv scan-shift sensor-timing power-sources worst-paths test early check \
@@ -367,6 +369,15 @@ worst-paths: $(BUILD)/6_final.odb
 	python3 scripts/worst_paths.py $(SIGNOFF_RUN) $(BUILD)/reports/crossing_paths.txt \
 	  $(BUILD)/reports/worst_paths.txt --label "of commit $$(git rev-parse --short HEAD)"
 
+# Bounded and scan-port paths within a margin of failing, in the last whole sign-off run
+NEAR_MARGIN_NS := 0.064
+.PHONY: near-paths
+near-paths: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/reports
+	PATHS_MODE=func PATHS_CORNER=SS PATHS_LIBS="$(SLOW_LIBS)" PATHS_RUN=$(SIGNOFF_RUN) PATHS_MARGIN_NS=$(NEAR_MARGIN_NS) \
+	  PATHS_ODB=$(BUILD)/6_final.odb PATHS_REPORT=$(BUILD)/reports/near_paths.txt \
+	  PATHS_LABEL="$(LEVEL), DEF sha256 $$(sha256sum < $(BUILD)/6_final.def | cut -c1-8)" $(LAYOUT) scripts/near_paths.tcl
+
 # Every test of the project, as CI runs it
 test:
 	bash scripts/run_tests.sh
@@ -381,8 +392,8 @@ check: $(BUILD)/3_place.odb
 routed-check: $(BUILD)/6_final.odb
 	python3 scripts/check_floorplan.py $(BUILD)/6_final.def
 
-# Whole sign-off of a fresh build, then the project's own checks, for the block, the ECO'd block and the four-engine
-# derivative in turn. Every check runs, and any failure fails the target. SIGNOFF_ARGS = --record renews
+# Whole sign-off of a fresh build, then the project's own checks, for the block, the ECO'd block, the four-engine
+# derivative and its 1.3 GHz speed grade in turn. Every check runs, and any failure fails the target. SIGNOFF_ARGS = --record renews
 # runs/signoff.csv.
 SIGNOFF_JOBS ?= $(THREADS)
 signoff:
@@ -417,11 +428,12 @@ signoff:
 	  $(MAKE) $$check || { echo "signoff target: $$check failed"; failed=$$((failed + 1)); }; \
 	done; \
 	$(MAKE) x4-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || failed=$$((failed + 1)); \
+	$(MAKE) x4_1300-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || failed=$$((failed + 1)); \
 	echo "signoff target: $$failed check(s) failed"; \
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(X4_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(X4_BUILD) $(X13_BUILD)
 
 # ECO stages on the released database
 include eco/eco.mk

@@ -2,9 +2,13 @@
 include = ["signoff/csi_engine_x4_1300.limits.toml", "signoff/csi_engine_x4_1300_power.toml"]
 design = "build/csi_engine_x4_1300/src/design.json"
 
+# The routed layout by default. An IR estimate at placement runs the ir check with -D stage=3_place.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/csi_engine_x4_1300/synth/csi_engine_x4.v"
-def = "build/csi_engine_x4_1300/6_final.def"
+def = "build/csi_engine_x4_1300/$stage.def"
 gds = "build/csi_engine_x4_1300/6_final.gds"
 
 [[mode]]
@@ -15,16 +19,17 @@ sdc = ["x4_1300/constraints/func.sdc"]
 name = "shift"
 sdc = ["x4_1300/constraints/shift.sdc"]
 
-# In functional mode the chains are idle, and their ports keep the core clock's tightest budget.
+# In functional mode the chains are idle, and their ports keep the core clock's tightest budget. A chain input counts
+# from the clock of the first register of its chain.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.277]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.300]
+output_ns = [0.0, 0.277]
 
 # The tester drives scan_en and the chain inputs and strobes the chain outputs at 100 MHz, with a fifth of
 # the shift period on each side of the block.
@@ -116,3 +121,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and the chains are stitched by location after placement"
+
+# The workload runs the core clock at the speed grade's period
+[power]
+workload = "test=workload +period_ns=0.769"

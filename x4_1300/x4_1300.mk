@@ -11,6 +11,8 @@ X13_SDC := x4_1300/constraints/func.sdc x4_1300/constraints/shift.sdc x4_1300/co
 X13_SCRIPTS := $(X4_SCRIPTS) $(wildcard x4_1300/flow/*.tcl)
 X13_SCRIPTS := $(filter-out $(X13_SETTINGS),$(X13_SCRIPTS))
 X13_THREADS := 8
+# Release 1.2's signal pins, which the speed grade keeps
+X13_PINS := x4_1300/pins.txt
 
 .PHONY: x4_1300-src x4_1300-root
 
@@ -41,8 +43,55 @@ $(X13_ROOT)/flow/settings.tcl: x4_1300/x4_1300.mk x4/x4.mk $(wildcard flow/*.tcl
 
 # Every flow target of the block, made for the speed grade: x4_1300-synth, x4_1300-place, x4_1300-route and so on
 X13_MAKE = $(MAKE) --no-print-directory TOP=$(X4) LEVEL=$(X13) DESIGN_JSON=$(X13_SRC)/design.json \
-  FLOW_VARIANT="$(X4_SETTINGS) $(X13_SETTINGS)" FLOW_VARIANT_SCRIPTS="$(X13_SCRIPTS)" SDC="$(X13_SDC)" \
+  FLOW_VARIANT="$(X4_SETTINGS) $(X13_SETTINGS)" FLOW_VARIANT_SCRIPTS="$(X13_SCRIPTS)" FLOW_VARIANT_DATA=$(X13_PINS) SDC="$(X13_SDC)" \
   LAYOUT_ROOT=$(X13_ROOT) THREADS=$(X13_THREADS) VIEWS_SHIFT=1
 
 x4_1300-%: $(X13_SRC)/design.json $(X13_ROOT)/flow/settings.tcl FORCE
 	+$(X13_MAKE) $*
+
+# Alarm latency and four-state reset simulations of the speed grade's RTL
+.PHONY: x4_1300-sims
+x4_1300-sims: $(X13_SRC)/design.json
+	DESIGN=$(X13_SRC)/design.json BENCH=$(X13_SRC)/tb WORK=$(X13_BUILD)/sims TOP=$(X4) tests/run_sims.sh
+
+# Hand-off views under the level's name, since the cell inside is csi_engine_x4 in both grades. The views are read
+# back under the cell's name first.
+X13_HANDOFF := $(X13_BUILD)/handoff
+.PHONY: x4_1300-handoff
+x4_1300-handoff: x4_1300-views-check
+	rm -rf $(X13_HANDOFF)
+	mkdir -p $(X13_HANDOFF)
+	for view in $(X13_BUILD)/views/*; do \
+	  name=$$(basename $$view); cp $$view $(X13_HANDOFF)/$${name/#$(X4)/$(X13)}; \
+	done
+	cp $(X13_BUILD)/views/pin_order.txt $(X13_HANDOFF)/$(X13)_pin_order.txt
+	rm $(X13_HANDOFF)/pin_order.txt
+	ls $(X13_HANDOFF)
+
+# The drop-in check: the speed grade's abstract and M9 supply straps against release 1.2's
+.PHONY: x4_1300-abstract-check
+x4_1300-abstract-check:
+	python3 scripts/check_abstract.py --reference $(X4_BUILD)/views/$(X4).lef --candidate $(X13_BUILD)/views/$(X4).lef \
+	  --reference-def $(X4_BUILD)/6_final.def --candidate-def $(X13_BUILD)/6_final.def
+
+# Whole sign-off of the speed grade from a fresh build, its hand-off views, then the project's own checks on it.
+# The drop-in check needs the derivative's views. Every check runs, and any failure fails the target.
+.PHONY: x4_1300-signoff
+x4_1300-signoff:
+	rm -rf $(X13_BUILD)
+	$(MAKE) x4_1300-route
+	failed=0; \
+	python3 scripts/power_sources.py $(X13_BUILD)/6_final.def $(X13_BUILD)/power_sources.toml && \
+	  cmp $(X13_BUILD)/power_sources.toml signoff/$(X13)_power.toml || failed=$$((failed + 1)); \
+	$(MAKE) x4_1300-handoff || failed=$$((failed + 1)); \
+	$(MAKE) x4-views && $(MAKE) x4_1300-abstract-check || failed=$$((failed + 1)); \
+	$(MAKE) x4_1300-equiv || failed=$$((failed + 1)); \
+	signoff run -j $(X13_THREADS) signoff/$(X13).toml $(SIGNOFF_ARGS) 2>&1 | tee $(X13_BUILD)/logs/signoff.log \
+	  || failed=$$((failed + 1)); \
+	for check in x4_1300-sensor-timing x4_1300-worst-paths x4_1300-clock-insertion x4_1300-crossbar-timing \
+	  x4_1300-check x4_1300-routed-check x4_1300-scan-shift x4_1300-sims; do \
+	  $(MAKE) $$check || { echo "speed grade sign-off: $$check failed"; failed=$$((failed + 1)); }; \
+	done; \
+	python3 scripts/sensor_ir.py build/signoff/$(X13)/ir || failed=$$((failed + 1)); \
+	echo "speed grade sign-off: $$failed check(s) failed"; \
+	test $$failed -eq 0

@@ -27,10 +27,27 @@ set timer_budget 388
 set report_budget 407
 source x4_1300/constraints/interfaces.sdc
 
-# Scan ports, idle but timed
-set_input_delay {*}$core_edge -max 300 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_edge -max 300 [get_ports {scan_out[*]}]
+# Scan ports, idle but timed, with the tightest budget of the core clock's neighbours. Each chain input counts from
+# the clock of the first register of its chain, which samples it: a chain that begins on ring registers is timed on
+# clk_ring, so that an idle scan input is no crossing. Before the chains are stitched the inputs reach no register
+# and count from clk.
+set ring_registers {}
+if {[llength [info commands get_fanout]] && [llength [info commands all_registers]]} {
+  set ring_registers [all_registers -clock clk_ring -cells]
+}
+foreach scan_input [get_ports {scan_in[*]}] {
+  set edge $core_edge
+  if {[llength $ring_registers]} {
+    foreach first [get_fanout -from $scan_input -endpoints_only -flat -only_cells] {
+      if {$first in $ring_registers} {
+        set edge $ring_edge
+      }
+    }
+  }
+  set_input_delay {*}$edge -max $estimator_budget $scan_input
+  set_input_delay {*}$edge -min 0 $scan_input
+}
+set_output_delay {*}$core_edge -max $estimator_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 
 # The reset pins are asynchronous and released through the synchronizers, so only their delay to the first stage is bounded.
