@@ -344,11 +344,11 @@ the derivative's runs in *Four-engine derivative runs*.
        routed utilization, 62.6%, lies within the floorplan check's tolerance.
      - ``make x4-check`` and ``make x4-routed-check`` (run X2).
    * - D6
-     - The cell ceiling of 178,000 is twice 89,000, while the statement of work estimates
-       about 82,000 placed cells for the 32-SRAM configuration, which gives 164,000.
+     - The cell ceiling of 178,000 is twice 89,000, while the specification estimates
+       about 82,000 placed cells for the 32-SRAM configuration (Size), which gives 164,000.
      - Minor
-     - The locked limit is now 164,000, twice the statement of work's estimate of about
-       82,000 placed cells for the planned configuration. The derivative's routed count,
+     - The locked limit is now 164,000, twice the specification's estimate of about
+       82,000 placed cells for the planned configuration (Size). The derivative's routed count,
        97,548 (run X2), meets it.
      - Size check of sign-off against the 164,000 limit (run X3 counted the same layout).
    * - D7

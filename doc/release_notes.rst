@@ -6,7 +6,7 @@ Release 1.2
 ===========
 
 Release 1.2 is commit b7350e5. It adds the four-engine derivative ``csi_engine_x4``, the
-statement of work's planned configuration: release 1.1's function with four matrix engines
+specification's planned configuration: release 1.1's function with four matrix engines
 and 32 SRAMs, as a block of its own at 244.512 x 203.040 um, with the block's ports, pin
 order, clocks, modes and sensor. The derivative is built from the released sources with
 release 1.1's patches and those of ``x4/patches``, and laid out from ``x4/flow``. Releases

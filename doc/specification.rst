@@ -979,7 +979,7 @@ command or the project's own scripts as at release 1.0.
 Four-engine derivative
 ======================
 
-``csi_engine_x4`` is the planned configuration of the statement of work: release 1.1's
+``csi_engine_x4`` is the specification's planned configuration (Size): release 1.1's
 function with four matrix engines and 32 SRAMs, as a block of its own with its own
 outline. Its ports, clocks, modes and pin order are those of ``csi_engine``, on the
 same edges in the same order, so that the chip team can place either configuration
@@ -989,7 +989,7 @@ the block's: ``clk`` is at 122.268 um on the north edge instead of 117.708 um, a
 ring pins start 19.9 um west of the middle of the south edge instead of 1.5 um (*Batura-CSI integration*, Four-engine
 derivative).
 Its locked limits are the block's timing, IR, layer and power limits with a cell
-ceiling of its own, 164,000, twice the statement of work's estimate of about 82,000 placed
+ceiling of its own, 164,000, twice the specification's estimate of about 82,000 placed
 cells for the planned configuration, and the outline below as a goal: a die area of at
 most 49,646 um2.
 
@@ -1186,7 +1186,7 @@ is a sum SRAM, whose buffer at the leaf level is sized to the target as every SR
 Power and IR drop
 -----------------
 
-The grid is the block's. The statement of work's assumption for the SRAMs is
+The grid is the block's. The specification's assumption for the SRAMs is
 16 x 3 mW + 16 x 1.5 mW = 72 mW, and 0.5 mW for the sensor. The Liberty views give
 each SRAM 3.4 mW at 1.2 GHz, 108 mW for all 32, which is above the assumption, so as
 in the block no SRAM power is added on top of the views, and the sensor's 0.5 mW is

@@ -230,6 +230,17 @@ specification's clock uncertainty. Area is the standard-cell area of the placed 
      - 0
      - 97,023
      - 13,687.6
+   * - X6
+     - b7350e5
+     - derivative, release run of 1.2
+     - 4
+     - +6.4
+     - 0
+     - +12.3 ps
+     - none
+     - 0
+     - 97,023
+     - 13,687.6
 
 P1 and P2 ran on 05f86a7 with the configuration ring's RTL as it stood before its commit
 (48f4944), which changed it only in the register write of the report shapes. P3 likewise ran
@@ -239,7 +250,8 @@ leaves short of tracks, and DRC counts the router's markers and the deck's viola
 ended global routing with 24 edges over the router's derated capacity, each with free tracks,
 and the ECO's global routing in E1 to E5 with 44. E1 to E5 are whole sign-offs of the ECO'd
 block (``signoff/csi_engine_eco1.toml``). X1 to X3 are whole sign-offs of the four-engine
-derivative (``signoff/csi_engine_x4.toml``); X1's global routing log was not kept, X2's and
+derivative (``signoff/csi_engine_x4.toml``), and X6 is the release run of release 1.2 from a clean
+clone, which gave X5's routed DEF (db84a718) again; X1's global routing log was not kept, X2's and
 X3's ended with 21 edges over the derated capacity and X5's with 25, each with free tracks. X4's
 global routing log was overwritten by X5's.
 Cell area is the sign-off command's standard-cell area of the routed block, and placed cells its
@@ -258,8 +270,8 @@ Records
 * ``alarm_latency.rst``: the alarm latency simulation and its failure on an extra alarm stage.
 * ``views.rst``: the hand-off views, their read-back and its failure on a damaged LEF, and the
   sensor timing in the router's timer.
-* ``release.rst``: S6, the release run of release 1.0, and E5, the release run of release 1.1,
-  each with the release bars.
+* ``release.rst``: S6, the release run of release 1.0, E5, the release run of release 1.1, and
+  X6, the release run of release 1.2, each with the release bars.
 * ``x4.rst``: X1 to X5, the four-engine derivative's trial synthesis, placement, first full pass,
   sign-off, clock rebalancing and reload fix, with its placed and routed pictures (``place_x4.png``, ``route_x4.png``).
 * ``eco1.rst``: E1 to E4, the ECO that adds the droop statistics registers, with the block before
