@@ -59,7 +59,32 @@ x4_steps() {
   step "derivative: alarm latency and four-state reset" make x4-sims
   echo "derivative: $passed passed, $failed failed"
 }
+# Speed grade of the derivative at 1.3 GHz, on eight threads of its own
+x13_steps() {
+  local x13=build/csi_engine_x4_1300
+  passed=0
+  failed=0
+  step "speed grade: patched copy" make x4_1300-src
+  step "speed grade: lock, design and bench" signoff run -j 4 signoff/csi_engine_x4_1300.toml \
+    --only lock,design,bench --out build/signoff/csi_engine_x4_1300.ci
+  step "speed grade: synthesis" make x4_1300-synth
+  step "speed grade: floorplan and placement" make x4_1300-place
+  step "speed grade: early sign-off" signoff run -j 4 signoff/csi_engine_x4_1300.toml --early $x13/3_place.def \
+    --out build/signoff/csi_engine_x4_1300.early
+  step "speed grade: floorplan check" make x4_1300-check
+  step "speed grade: routing" make x4_1300-route
+  step "speed grade: routed floorplan check" make x4_1300-routed-check
+  step "speed grade: layout check" python3 scripts/check_layout.py $x13/reports/6_final_checks.txt \
+    --pending signoff/pending --name csi_engine_x4_1300
+  step "speed grade: IR feed points match the routed straps" bash -c "python3 scripts/power_sources.py \
+    $x13/6_final.def $x13/power_sources.toml && cmp $x13/power_sources.toml signoff/csi_engine_x4_1300_power.toml"
+  step "speed grade: abstract" make x4_1300-$x13/views/csi_engine_x4.lef
+  echo "speed grade: $passed passed, $failed failed"
+}
 mkdir -p build
+x13_log=build/speed_grade_tests.log
+x13_steps > $x13_log 2>&1 &
+x13_pid=$!
 x4_log=build/derivative_tests.log
 x4_steps > $x4_log 2>&1 &
 x4_pid=$!
@@ -107,6 +132,21 @@ else
   echo "=== the derivative's steps ended without their counts"
   failed=$((failed + 1))
 fi
+
+# Join the speed grade's steps, then compare its abstract with the derivative's
+echo "=== waiting for the speed grade's steps"
+wait $x13_pid || true
+cat $x13_log
+if x13_counts=$(grep -E '^speed grade: [0-9]+ passed, [0-9]+ failed$' $x13_log | tail -n 1); then
+  passed=$((passed + $(echo "$x13_counts" | awk '{print $3}')))
+  failed=$((failed + $(echo "$x13_counts" | awk '{print $5}')))
+else
+  echo "=== the speed grade's steps ended without their counts"
+  failed=$((failed + 1))
+fi
+step "speed grade: abstract and M9 straps equal release 1.2's" make x4_1300-abstract-check
+step "drop-in check fails on moved copies" env ABSTRACT_REF_LEF=build/csi_engine_x4/views/csi_engine_x4.lef \
+  ABSTRACT_REF_DEF=build/csi_engine_x4/6_final.def python3 -m pytest -q -p no:cacheprovider tests/abstract
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

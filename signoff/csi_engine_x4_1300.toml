@@ -2,13 +2,9 @@
 include = ["signoff/csi_engine_x4_1300.limits.toml", "signoff/csi_engine_x4_1300_power.toml"]
 design = "build/csi_engine_x4_1300/src/design.json"
 
-# The routed layout by default. An IR estimate at placement runs the ir check with -D stage=3_place.
-[vars]
-stage = "6_final"
-
 [files]
 synth = "build/csi_engine_x4_1300/synth/csi_engine_x4.v"
-def = "build/csi_engine_x4_1300/$stage.def"
+def = "build/csi_engine_x4_1300/6_final.def"
 gds = "build/csi_engine_x4_1300/6_final.gds"
 
 [[mode]]
