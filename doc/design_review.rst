@@ -370,3 +370,77 @@ the derivative's runs in *Four-engine derivative runs*.
      - Minor
      - The plan gives the derivative's figure.
      - Bench run ``test=workload``, which measures over 67 units.
+
+Speed grade at 1.3 GHz
+======================
+
+The plan of ``csi_engine_x4_1300`` was checked in the same way, from the specification's
+speed-grade section, release 1.2's sign-off reports and its worst paths, before any design
+work. Rows V1 to V5 are its findings. Runs G1 and G2 are the speed grade's runs in *Speed
+grade runs*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V1
+     - X6's worst path is an idle ``scan_in`` in func, behind the hold buffers that shift
+       needs, into a ``clk_ring`` register's SI pin under the crossing bound. At 769 ps it
+       is about -57.6 ps, no budget comes back, and sizing cannot close it without breaking
+       shift hold.
+     - Major
+     - In func each chain input counts from the clock of the first register of its chain,
+       which the SDC finds by tracing the input's fan-out. ``scan_en`` is held at 0 and
+       deselects every SI pin, so the input's clock is a choice of the constraints, and
+       timed on ``clk_ring`` the input is no crossing. No exception is added and the hold
+       buffers stay. X6 has three bounded or scan-port paths under 64 ps, all of this
+       kind: ``scan_in[6]``, ``[5]`` and ``[7]`` into the ring's first registers (+6.4,
+       +16.0 and +27.8 ps). No crossing inside the core, reset pin or scan output path
+       comes within 64 ps.
+     - ``runs/near_paths_x6.txt``; sign-off's ``constrained`` and ``exceptions`` checks
+       and the slack of every scan input in run G2.
+   * - V2
+     - The drop-in promise has no check of its own.
+     - Major
+     - ``scripts/check_abstract.py`` compares the speed grade's LEF with release 1.2's
+       (outline, each pin's layer, direction and rectangle, the supply pins, which are the
+       M9 straps) and both routed DEFs' M9 straps, and fails on any difference. It found
+       on G1 that the placer had set the 82 channel-estimator pins 4.864 um lower, so the
+       speed grade now places every pin from release 1.2's pin table.
+     - ``make x4_1300-abstract-check`` in CI and in ``make signoff``; the test
+       ``tests/abstract`` fails it on a copy with one pin, one supply shape or one strap
+       moved by one track.
+   * - V3
+     - ``rpt_ready`` into the formatter: 29.4 - 64 + 34 gives about -0.6 ps.
+     - Major
+     - The repair is a two-entry skid buffer behind the report handshake, so that
+       ``rpt_ready`` enables only the skid registers and the formatter's prefetch and
+       output registers see a registered ready, at one cycle of latency behind the
+       handshake. It was held in reserve, because synthesis and repair at 769 ps met the
+       path in both runs (G1 +29.5 ps, G2 +14.3 ps), and the next class, the engines at
+       +22.8 ps in G2, would leave the repair less than 9 ps.
+     - Sign-off slack in runs G1 and G2, and the worst path into the formatter in
+       ``runs/near_paths_g1.txt``.
+   * - V4
+     - Hold at FF has +12.3 ps, which a moved branch target or an SLVT swap can take.
+     - Major
+     - No branch target moved and no cell was swapped by hand. Every run is a whole
+       sign-off, which closes hold in both modes at every corner, and the shift
+       simulation runs through every chain of the routed netlist.
+     - Hold +12.1 ps (G1) and +11.9 ps (G2) at FF in both modes; ``make
+       x4_1300-scan-shift`` on G2.
+   * - V5
+     - Power scales with the clock, SRAMs included, to about 171 mW and about 1.91% on
+       VDD before any sizing.
+     - Major
+     - G1 measured 171.0 mW and 1.90%, with the worst drop north of the last bump row at
+       the scheduler's and the formatter's SRAMs, not over the engines. The M5 straps are
+       doubled over those two columns and the M6 straps over the north rows, with the bumps
+       and the M8 and M9 mesh unchanged. Sign-off's IR check cannot run on a placed DEF,
+       so the drop is measured on each routed run.
+     - ``ir`` in runs G1 and G2; the sensor pins' drop by ``scripts/sensor_ir.py``.

@@ -28,6 +28,10 @@ Release 1.2 adds the four-engine derivative ``csi_engine_x4``, a block of its ow
 the same ports, pin order, clocks, modes and sensor. What changes for you is given under
 Four-engine derivative below.
 
+Release 1.3 adds ``csi_engine_x4_1300``, the derivative's speed grade at 1.3 GHz, which
+replaces ``csi_engine_x4`` without any change to your floorplan, routing or bumps. What
+changes for you is given under Speed grade at 1.3 GHz below.
+
 Clocks
 ======
 
@@ -598,6 +602,103 @@ After a power-up the ready outputs rise later than in the block, because the
 derivative's core copies open the ports only on a configuration transfer that left the
 ring after the core reset ended. The Batura-CSI interface gives the bounds under Ready
 after a power-up.
+
+Speed grade at 1.3 GHz
+======================
+
+``csi_engine_x4_1300`` (release 1.3) is ``csi_engine_x4`` with its core clock at 1.3 GHz
+(769 ps in func). You take it in place of the four-engine derivative without changing the
+chip's floorplan, routing or bumps. Its figures come from run G2, on the routed DEF that
+release 1.3 holds (sha256 fa6dbddd), with the clock figures from ``make
+x4_1300-clock-insertion`` on that run's parasitics (``runs/clock_report_x4_1300.txt``).
+
+These stay as in release 1.2:
+
+* the cell name ``csi_engine_x4``, its ports and its function,
+* the outline of 244.512 x 203.040 um, and every signal pin on release 1.2's layer and
+  rectangle, so ``pin_order.txt`` is release 1.2's,
+* the supply pins, which are the M9 straps, and the bump pattern that the IR figures assume,
+* the droop sensor, its site and its views,
+* the shift mode, with both clocks at 100 MHz and the tester budgets.
+
+These change, and come from the speed grade's own views:
+
+* the Liberty of each mode at each corner, with ``clk`` at 769 ps and the port budgets
+  below,
+* the SDC of each mode, with the 769 ps period, the crossing and reset bounds at 769 ps,
+  and the scan inputs in func timed from the clock of their chain's first register,
+* the netlist and the SPEF, and the power.
+
+.. list-table:: Port budgets on ``clk`` in func, in ps
+   :header-rows: 1
+
+   * - Interface
+     - Release 1.2
+     - Speed grade
+   * - Channel estimator (``ce_*``), west
+     - 300
+     - 277
+   * - L1 control processor (``desc_*``) and modem timer (``slot_*``), north
+     - 420
+     - 388
+   * - Uplink control encoder (``rpt_*``), north
+     - 440
+     - 407
+
+Each neighbour keeps its share of the cycle, rounded up so that the block takes the
+rounding. The ring budgets of 1.6 ns and all shift budgets are release 1.2's. Balance your
+interface registers to these insertion figures over every flop, SRAM and the sensor pin:
+
+.. list-table:: Insertion in ps, over every flop, SRAM and the sensor pin (G2)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Min
+     - Mean
+     - Max
+   * - ``clk``
+     - SS
+     - 235.0
+     - 245.1
+     - 268.6
+   * - ``clk``
+     - FF
+     - 148.7
+     - 160.9
+     - 180.9
+   * - ``clk_ring``
+     - SS
+     - 245.0
+     - 248.4
+     - 249.4
+   * - ``clk_ring``
+     - FF
+     - 165.1
+     - 167.6
+     - 169.9
+
+With the late derate the largest ``clk`` insertion is 288.4 ps at SS and the skew 33.2 ps.
+The mean ``clk`` insertion is 6.5 ps later at SS and 3.8 ps later at FF than release 1.2's,
+so a chip that balanced its interface registers to release 1.2 keeps them within the
+block's skew.
+
+The block draws 171.4 mW in func at TT against release 1.2's 157.8 mW, because dynamic power
+follows the clock. Inside the block the M5 straps are doubled over the scheduler's and the
+formatter's columns and the M6 straps over the north rows, so the drop is 1.39% on ``VDD``
+and 1.31% on ``VSS`` with the same bumps (``signoff/csi_engine_x4_1300_power.toml`` holds
+the same feed points as release 1.2's). The sensor's supply pins drop 0.72% and 0.82%, and
+its interface's worst hold margin is 18.4 ps at FF (``runs/sensor_timing_x4_1300.txt``).
+The LEF's obstructions differ from release 1.2's over the denser straps.
+
+``make x4_1300-handoff`` writes the views into ``build/csi_engine_x4_1300/views`` under
+the cell's name, reads them back in eleven steps, and copies them into
+``build/csi_engine_x4_1300/handoff`` under the level's name
+(``csi_engine_x4_1300.lef``, ``csi_engine_x4_1300_slow.lib``,
+``csi_engine_x4_1300_shift_fast.lib`` and so on), so that both grades' views can stand in
+one folder. ``make x4_1300-abstract-check`` compares the LEF's outline and every pin shape,
+and the routed M9 straps, with release 1.2's. The scan chains are 16 of 1,214 and 1,215
+flops, in ``build/csi_engine_x4_1300/scan_chains.txt``.
 
 Estimates
 =========

@@ -1357,3 +1357,193 @@ into a ring-node scan flop, behind the hold buffers that shift-mode repair puts 
 ``config_hold[73]`` in X5). The worst path inside ``clk`` in X5 has +29.4 ps. The runs are
 recorded in *Four-engine derivative runs*.
 
+Speed grade at 1.3 GHz
+======================
+
+``csi_engine_x4_1300`` is the four-engine derivative with its core clock at 1.3 GHz, signed
+off as a level of its own. It replaces ``csi_engine_x4`` without any change at the chip: the
+function, the cell name ``csi_engine_x4``, the ports, the outline of exactly 244.512 x 203.040
+um, every pin's layer and rectangle, the M9 supply straps and the bump pattern are release
+1.2's. Its hand-off views carry the level's name in their file names, because the cell inside
+is the same in both grades.
+
+What changes
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.2 (``csi_engine_x4``)
+     - Speed grade (``csi_engine_x4_1300``)
+   * - ``clk`` in func
+     - 833 ps
+     - 769 ps
+   * - ``clk_ring`` in func, both clocks in shift
+     - 4 ns, 10 ns
+     - the same
+   * - Crossing and reset bounds (``set_max_delay``)
+     - 833 ps
+     - 769 ps
+   * - Budgets of ``ce_*``, ``desc_*`` and ``slot_*``, ``rpt_*`` in func
+     - 300, 420, 440 ps
+     - 277, 388, 407 ps
+   * - The same budgets in shift
+     - 300, 420, 440 ps
+     - the same
+   * - Idle scan inputs in func
+     - timed from ``clk``
+     - timed from the clock of their chain's first register
+   * - Signal pins
+     - set by the placer inside each interface's span
+     - placed from release 1.2's routed DEF (``x4_1300/pins.txt``)
+   * - M5 and M6 straps
+     - the block's pitch of 5.4 um
+     - doubled over the scheduler's and the formatter's columns (M5) and the north rows (M6)
+   * - Constraints and layout settings
+     - ``constraints/``, ``x4/flow/``
+     - ``x4_1300/constraints/``, ``x4_1300/flow/``, read after the derivative's
+
+The RTL, the bench and its cases, the macros and the floorplan's macro placement are the
+derivative's. The bench of release 1.2 runs unchanged on the speed grade.
+
+Period and port budgets
+-----------------------
+
+1.3 GHz is a period of 769.2 ps, and the speed grade is timed at 769 ps. Each neighbour on
+``clk`` keeps its share of the cycle that it had at 833 ps: the channel estimator 300/833 =
+36.0%, the L1 control processor and the modem timer 420/833 = 50.4%, and the uplink control
+encoder 440/833 = 52.8%. At 769 ps these give 276.9, 387.7 and 406.2 ps, rounded up to 277,
+388 and 407 ps, so the block takes the rounding. The shift clock does not change, so shift
+keeps release 1.2's budgets. The ring port budgets of 1.6 ns on the 4 ns ring clock are
+unchanged. The idle scan ports in func keep the core clock's tightest budget, now 277 ps.
+
+A chain's input is sampled by the chain's first register. The chains are stitched by
+location, ring registers first, so the chains that cross the ring node begin on ``clk_ring``
+registers (chains 6 and 7 in runs G1 and G2). Timed from ``clk``, such an input is a crossing under
+the 769 ps bound, behind the hold buffers that shift needs, and no budget comes back (X6:
++6.4 ps at 833 ps, so about -57.6 ps at 769 ps). In func ``scan_en`` is held at 0, which
+deselects every scan input, so the SDC times each input from the clock of the register that
+samples it, found by tracing the input's fan-out once the chains are stitched. The hold
+buffers stay, and no exception is added.
+
+Power and IR drop
+-----------------
+
+Dynamic power follows the clock, the SRAMs' included. Release 1.2 drew 157.8 mW at 1.2 GHz
+with 4.2 mW of leakage, which gives (157.8 - 4.2) x 1.3 / 1.2 + 4.2 = 170.6 mW at 1.3 GHz.
+The static drop follows the current, so release 1.2's 1.76% on VDD becomes about 1.91%,
+against the limit of 2%. Run G1, with the derivative's grid, measured 171.0 mW and 1.90%
+(13.3 mV). Its worst drop lies at the north edge, beyond the last bump row at 183.6 um: the
+scheduler's state and job SRAMs (13.3 and 11.7 mV) and the formatter's ping and pong buffers
+(12.3 and 11.6 mV), with the logic beside them at 9 to 10 mV, while the engines' columns
+stay under 9 mV. The speed grade therefore doubles the M5 straps over the scheduler's
+column (x = 72 to 100 um) and the formatter's (x = 160 to 192 um), and the M6 straps over
+the north rows (y = 158 to 201 um), each new strap half a pitch from the block's. The bumps
+and the M8 and M9 mesh are release 1.2's. Run G2 with the denser straps dropped 1.39% on VDD
+(9.7 mV, still at the state SRAM) and 1.31% on VSS, at 171.4 mW. Sign-off's ``ir`` check
+needs routed nets, so the drop is measured on every routed run rather than estimated at
+placement.
+
+Starting margins
+----------------
+
+The worst paths of X6 by class, on its sign-off parasitics (*Batura-CSI runs*,
+``near_paths_x6.txt``), show what the shorter cycle breaks. A core path loses 64 ps. A port
+path loses 64 ps less the budget that comes back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - X6 at 833 ps
+     - Expected at 769 ps
+     - G1 at 769 ps
+   * - Idle scan inputs into ring registers (crossing bound)
+     - +6.4 ps
+     - -57.6 ps
+     - +11.3 ps
+   * - ``rpt_ready`` into the formatter (port, 33 ps back)
+     - +29.5 ps
+     - -1.5 ps
+     - +29.5 ps
+   * - Engine datapath (``weight`` to ``product_ii``)
+     - +36.3 ps
+     - -27.7 ps
+     - +43.2 ps
+   * - Scheduler (budget arithmetic)
+     - +53.2 ps
+     - -10.8 ps
+     - +80.2 ps
+   * - Reduction (``u_pick``)
+     - +70.4 ps
+     - +6.4 ps
+     - +86.6 ps
+   * - ``desc_*`` into the L1 port (32 ps back)
+     - +80.1 ps
+     - +48.1 ps
+     - +53.4 ps
+   * - Snapshot ingest
+     - +80.4 ps
+     - +16.4 ps
+     - +92.9 ps
+   * - Snapshot crossbar and banks
+     - +120.7 ps
+     - +56.7 ps
+     - +113.3 ps
+   * - Alarm and sensor interface
+     - +340.2 ps
+     - +276.2 ps
+     - +349.8 ps
+
+Synthesis and repair at 769 ps recovered the core paths in G1: the engines, the scheduler
+and the reduction were sized and swapped to faster cells, at 85,121 standard cells against
+X5's 85,112. The scan inputs met the bound in G1 because the flow's repair worked on them
+at 769 ps, but their margin stayed the thinnest of the block. Hold at FF stays near release 1.2's +12.3 ps, and it is checked again in both modes
+after every run, with the shift simulation through every chain.
+
+Runs G1 and G2
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Run G1
+     - Run G2
+   * - Synthesized standard cells
+     - 85,121
+     - 85,121
+   * - Placed cells, after repair
+     - 91,536
+     - 91,487
+   * - Routed cells
+     - 96,992
+     - 97,387
+   * - Setup, func SS (sign-off)
+     - +11.3 ps (``scan_in[6]``)
+     - +14.3 ps (``rpt_ready``)
+   * - Worst engine path
+     - +43.2 ps
+     - +22.8 ps
+   * - Hold, FF, both modes
+     - +12.1 ps
+     - +11.9 ps
+   * - Power, func at TT
+     - 171.0 mW
+     - 171.4 mW
+   * - Static IR drop, VDD and VSS
+     - 1.90% and 1.66%
+     - 1.39% and 1.31%
+   * - Pins as in release 1.2
+     - 191 of 273 (82 west pins 4.864 um lower)
+     - 273 of 273
+   * - Sign-off
+     - FAIL (power, ir, record)
+     - 28 passed, FAIL (record only)
+
+The speed grade's RTL is the derivative's, frozen at release 1.2, and no RTL change was
+needed. The runs are recorded in *Speed grade runs*.

@@ -74,6 +74,7 @@ x13_steps() {
   step "speed grade: floorplan check" make x4_1300-check
   step "speed grade: routing" make x4_1300-route
   step "speed grade: routed floorplan check" make x4_1300-routed-check
+  step "speed grade: routed DEF keeps its release 1.3 hash" make x4_1300-released-check
   step "speed grade: layout check" python3 scripts/check_layout.py $x13/reports/6_final_checks.txt \
     --pending signoff/pending --name csi_engine_x4_1300
   step "speed grade: IR feed points match the routed straps" bash -c "python3 scripts/power_sources.py \

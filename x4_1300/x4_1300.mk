@@ -74,6 +74,15 @@ x4_1300-abstract-check:
 	python3 scripts/check_abstract.py --reference $(X4_BUILD)/views/$(X4).lef --candidate $(X13_BUILD)/views/$(X4).lef \
 	  --reference-def $(X4_BUILD)/6_final.def --candidate-def $(X13_BUILD)/6_final.def
 
+# Routed DEF of release 1.3, which a rebuild must give again
+.PHONY: x4_1300-released-check
+X13_RELEASED_DEF_HASH := x4_1300/released_def.sha256
+x4_1300-released-check: $(X13_SRC)/design.json $(X13_ROOT)/flow/settings.tcl
+	+$(X13_MAKE) $(X13_BUILD)/6_final.odb
+	@expected=$$(cat $(X13_RELEASED_DEF_HASH)); actual=$$(sha256sum < $(X13_BUILD)/6_final.def | cut -d' ' -f1); \
+	if [ "$$expected" = "$$actual" ]; then echo "speed grade DEF: PASS: sha256 $$actual as at release 1.3"; \
+	else echo "speed grade DEF: FAIL: sha256 $$actual, release 1.3 has $$expected"; exit 1; fi
+
 # Whole sign-off of the speed grade from a fresh build, its hand-off views, then the project's own checks on it.
 # The drop-in check needs the derivative's views. Every check runs, and any failure fails the target.
 .PHONY: x4_1300-signoff
@@ -81,6 +90,7 @@ x4_1300-signoff:
 	rm -rf $(X13_BUILD)
 	$(MAKE) x4_1300-route
 	failed=0; \
+	$(MAKE) x4_1300-released-check || failed=$$((failed + 1)); \
 	python3 scripts/power_sources.py $(X13_BUILD)/6_final.def $(X13_BUILD)/power_sources.toml && \
 	  cmp $(X13_BUILD)/power_sources.toml signoff/$(X13)_power.toml || failed=$$((failed + 1)); \
 	$(MAKE) x4_1300-handoff || failed=$$((failed + 1)); \
