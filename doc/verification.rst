@@ -376,3 +376,22 @@ With the reset cases and the RTL patch, the design, bench, coverage and mutants 
 sign-off command pass on the derivative: 12 runs pass, coverage reaches 99.7% of lines (1,793 of
 1,798) and 99.7% of branches (797 of 799), and the mutants check catches 28 of 30 and 19 of 20,
 with the same three survivors. No mutant of that draw falls on the new stale flag.
+
+Speed grade at 1.3 GHz
+======================
+
+The speed grade runs release 1.2's bench and cases unchanged on the derivative's RTL, which
+it does not patch. Only the workload for the power figure runs the core clock at the speed
+grade's period (``+period_ns=0.769``); every other run keeps the bench's default. In run G2
+the design, bench, coverage, mutants and gatesim checks of the sign-off command pass as for
+the derivative: 12 runs pass, on the RTL and on both netlists from three random starts and
+from all ones, coverage reaches 99.7% of lines (1,793 of 1,798) and of branches (797 of
+799), and the mutants check catches 28 of 30 and 19 of 20. No bench item of the speed grade is
+pending.
+
+The drop-in check, ``scripts/check_abstract.py``, has a test of its own,
+``tests/abstract``. It passes an unchanged copy of release 1.2's LEF and routed DEF, and
+fails, naming what moved, on three copies: one signal pin (``ce_data[0]``), one ``VDD``
+shape of the LEF and one M9 strap of the DEF, each moved by one track (0.048 um). The check
+also fails on an unreadable file, a LEF without exactly one macro or without pins, a line
+that it cannot parse inside a pin, and a DEF that ends early.

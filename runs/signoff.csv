@@ -41,3 +41,17 @@ csi_engine_x4,setup_slack_ns,0.006438
 csi_engine_x4,synth_cells,85112
 csi_engine_x4,timed_endpoints,101580
 csi_engine_x4,wire_length_um,651657
+csi_engine_x4_1300,bench_candidate_cycles,512
+csi_engine_x4_1300,cell_area_um2,13765.4
+csi_engine_x4_1300,core_area_um2,47731
+csi_engine_x4_1300,die_area_um2,49645.7
+csi_engine_x4_1300,excepted_endpoints,574
+csi_engine_x4_1300,exceptions,9
+csi_engine_x4_1300,hold_slack_ns,0.011932
+csi_engine_x4_1300,max_delays_ns,0.769
+csi_engine_x4_1300,period_ns,0.769
+csi_engine_x4_1300,power_mw,171.386
+csi_engine_x4_1300,setup_slack_ns,0.014311
+csi_engine_x4_1300,synth_cells,85254
+csi_engine_x4_1300,timed_endpoints,101578
+csi_engine_x4_1300,wire_length_um,668219
