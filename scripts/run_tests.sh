@@ -79,7 +79,7 @@ x13_steps() {
     --pending signoff/pending --name csi_engine_x4_1300
   step "speed grade: IR feed points match the routed straps" bash -c "python3 scripts/power_sources.py \
     $x13/6_final.def $x13/power_sources.toml && cmp $x13/power_sources.toml signoff/csi_engine_x4_1300_power.toml"
-  step "speed grade: abstract" make x4_1300-$x13/views/csi_engine_x4.lef
+  step "speed grade: abstract" make x4_1300-lef
   echo "speed grade: $passed passed, $failed failed"
 }
 mkdir -p build

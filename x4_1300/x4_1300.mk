@@ -68,6 +68,11 @@ x4_1300-handoff: x4_1300-views-check
 	rm $(X13_HANDOFF)/pin_order.txt
 	ls $(X13_HANDOFF)
 
+# Abstract of the routed speed grade alone, for the drop-in check where the other views are not needed
+.PHONY: x4_1300-lef
+x4_1300-lef: $(X13_SRC)/design.json $(X13_ROOT)/flow/settings.tcl
+	+$(X13_MAKE) $(X13_BUILD)/views/$(X4).lef
+
 # The drop-in check: the speed grade's abstract and M9 supply straps against release 1.2's
 .PHONY: x4_1300-abstract-check
 x4_1300-abstract-check:
