@@ -2,6 +2,109 @@
 Batura-CSI release notes
 ==========================
 
+Release 1.3
+===========
+
+Release 1.3 is commit 6b46e17. It adds ``csi_engine_x4_1300``, the four-engine
+derivative's speed grade at 1.3 GHz (769 ps at SS), as a drop-in replacement for
+``csi_engine_x4``: the same function, cell name, ports, outline, pins, M9 supply straps and
+bumps, with its own constraints, layout settings and views. The speed grade is built from the
+derivative's sources without an RTL patch, and laid out from ``x4_1300/flow`` after the
+derivative's settings. Releases 1.0, 1.1 and 1.2 are unchanged in it: their routed DEFs keep
+the hashes 592ff5fb, be9029bb and db84a718, and ``make x4_1300-route`` builds the speed
+grade's, whose hash ``x4_1300/released_def.sha256`` holds (fa6dbddd).
+
+The release run, G4, ran ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of
+6b46e17. It rebuilds and signs off releases 1.0, 1.1 and 1.2 as before, then builds the
+speed grade from scratch, checks its DEF hash, writes its views, reads them back and copies
+them under the level's name, compares its abstract with release 1.2's, proves its routed
+netlist equal to its RTL, signs it off with the release bars and runs every project check on
+it. It ended in:
+
+.. code-block:: text
+
+   SIGNOFF PASS csi_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   released DEF: PASS: sha256 592ff5fb072c3f5e395d59f1cf7d5721a2ec83079fc3041f2e366c6e8c64d473 as at release 1.0
+   SIGNOFF PASS csi_engine_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   derivative DEF: PASS: sha256 db84a718cb661c1bd6f8996ee977c127135af51b3697f22b3c5b70d68125ea9b as at release 1.2
+   SIGNOFF PASS csi_engine_x4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   speed grade DEF: PASS: sha256 fa6dbddd179c657f0275f39d6ba1fde31d2e8c8bb077d33150560b3c28c3038f as at release 1.3
+   abstract check: PASS: csi_engine_x4 outline 244.512 x 203.040, 273 pins, 346 shapes and 75 M9 straps as in release 1.2
+   SIGNOFF PASS csi_engine_x4_1300: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   speed grade sign-off: 0 check(s) failed
+   signoff target: 0 check(s) failed
+
+``runs/release.rst`` records the run, ``runs/x4_1300.rst`` the speed grade's runs, and
+``runs/signoff_x4_1300.txt`` holds the command's summary of the speed grade.
+
+Changes from 1.2
+----------------
+
+* The speed grade, with its specification (Speed grade at 1.3 GHz), its integration notes,
+  its review rows (V1 to V5), its sign-off configuration and locked limits
+  (``signoff/csi_engine_x4_1300.toml``) and its constraints (``x4_1300/constraints``): 769
+  ps, the crossing and reset bounds at 769 ps, and the func port budgets at their share of the
+  cycle (277, 388 and 407 ps).
+* In func each idle scan input counts from the clock of its chain's first register, so an
+  input into ring registers is no crossing.
+* Every signal pin is placed from release 1.2's pin table (``x4_1300/pins.txt``), and
+  ``scripts/check_abstract.py`` compares the LEF and the M9 straps with release 1.2's.
+* The M5 straps are doubled over the scheduler's and the formatter's columns and the M6 straps
+  over the north rows, which took the drop at 1.3 GHz from 1.90% to 1.39% on ``VDD``.
+* ``make x4_1300-handoff`` writes the views, reads them back and copies them under the
+  level's name. The Makefile's ``LEVEL`` names a level's build and sign-off folders apart from
+  its top.
+* The derivative's sensor timing record gives 12 timed input pins in shift, as its report
+  does.
+
+Figures of the speed grade, run G4
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - G4
+   * - Setup slack, both modes, all corners
+     - +14.3 ps (func, SS, ``rpt_ready`` into the formatter's prefetch count); engines
+       +22.8 ps; TNS 0
+   * - Hold slack
+     - +11.9 ps (FF), both modes
+   * - Die area and utilization
+     - 49,645.7 um2, the derivative's outline; 61.5% placed, 62.7% routed
+   * - Cells
+     - 85,121 standard cells synthesized; 97,387 routed (limit 164,000); standard-cell
+       area 13,765.4 um2
+   * - SLVT share
+     - 11.3% of the routed cells
+   * - Power, func at TT
+     - 171.4 mW
+   * - Static IR drop
+     - VDD 1.39%, VSS 1.31%; sensor pins 0.72% and 0.82%
+   * - ``clk`` insertion and skew at SS
+     - late at most 288.4 ps, skew 33.2 ps, over every flop, SRAM and the sensor pin
+   * - Abstract against release 1.2
+     - outline, 273 pins with 346 shapes and 75 M9 straps equal
+
+Known limits
+------------
+
+* The speed grade's setup margin is +14.3 ps, on ``rpt_ready`` into the formatter. Its
+  repair, a two-entry skid buffer behind the report handshake, is named in the design review
+  (V3) and not applied, since the path meets the clock.
+* The DRC deck samples windows: five draws covered 272 of the speed grade's 525 windows, with
+  no judged marker, and 253 windows were not checked.
+* Sign-off's IR check needs routed nets, so the drop was not estimated at placement.
+* The design description of the speed grade's copy keeps the derivative's clock of 0.833 ns,
+  because its bench runs are release 1.2's, which run at that period, and sign-off wants some
+  run at each stated period. The locked limits and the SDC give 769 ps, and the workload for
+  the power figure runs at 769 ps.
+* Every limit of release 1.2 holds for the speed grade too: typical-only SRAM views and one
+  RC corner, LVS traced only, equivalence partly sampled, the mutant survivors, and the ready
+  bound checked in part.
+
+
 Release 1.2
 ===========
 

@@ -2,6 +2,57 @@
 Release runs
 ============
 
+Release 1.3, run G4
+===================
+
+G4 is the run of release 1.3. It ran from a clean clone of commit 6b46e17, with ``build`` a
+link to an empty scratch folder::
+
+    make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release
+
+The target rebuilt release 1.0, the ECO of release 1.1 and the derivative of release 1.2 and
+signed each off with the release bars, as in X6, and then did the same for the speed grade: a
+fresh build from its sources through routing and the GDS, the check of its DEF hash against
+``x4_1300/released_def.sha256``, its feed points, its views, their read-back and their copy
+under the level's name, the comparison of its abstract and M9 straps with the derivative's,
+the equivalence of its routed netlist with its RTL, its whole sign-off with the release bars,
+and every project check on it. It took 105 minutes on 8 threads. The four routed DEFs have the
+hashes of their releases: 592ff5fb... (1.0), be9029bb... (1.1), db84a718... (1.2) and
+fa6dbddd... (1.3), the last equal to G2's.
+
+The ends of the four sign-offs and of the target::
+
+    SIGNOFF PASS csi_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    released DEF: PASS: sha256 592ff5fb072c3f5e395d59f1cf7d5721a2ec83079fc3041f2e366c6e8c64d473 as at release 1.0
+    SIGNOFF PASS csi_engine_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    derivative DEF: PASS: sha256 db84a718cb661c1bd6f8996ee977c127135af51b3697f22b3c5b70d68125ea9b as at release 1.2
+    SIGNOFF PASS csi_engine_x4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    derivative sign-off: 0 check(s) failed
+    speed grade DEF: PASS: sha256 fa6dbddd179c657f0275f39d6ba1fde31d2e8c8bb077d33150560b3c28c3038f as at release 1.3
+    abstract check: PASS: csi_engine_x4 outline 244.512 x 203.040, 273 pins, 346 shapes and 75 M9 straps as in release 1.2
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS csi_engine_x4_1300: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    speed grade sign-off: 0 check(s) failed
+    signoff target: 0 check(s) failed
+
+Nothing was pending, so the release bars passed with nothing open at any level. Each record
+check held its 16 figures within 2%: release 1.0's of S6, the ECO's of E4, the derivative's of
+X5 and the speed grade's of G3, whose figures G4 repeated exactly (setup +14.3 ps, hold +11.9
+ps, 171.4 mW, 85,254 synthesized cells with the macros). Releases 1.0, 1.1 and 1.2 gave the
+figures of S6, E5 and X6 again, with every project check passed.
+
+On the speed grade every project check passed: the views read back in 11 of 11 steps and were
+copied under the level's name, the abstract equals release 1.2's, the routed netlist was
+proved equal to its RTL in 34 s, the feed points equal ``signoff/csi_engine_x4_1300_power.toml``,
+the clock insertion on the run's parasitics is late at most 288.4 ps with 33.2 ps of skew at
+SS and 193.5 ps with 33.4 ps at FF, the sensor pins drop 0.72% and 0.82%, the floorplan check
+passed 19 of 19 on the placed and the routed DEF (SLVT share 6.8% and 11.3%), the 16 chains of
+1,214 and 1,215 flops shift, the alarm latency is 3 cycles over 28 alarms, the four-state reset
+passes, and the crossbar's stage 4 keeps at least 170.8 ps. The command's summary is
+``signoff_x4_1300.txt``, and the reports of G2, ``clock_report_x4_1300.txt``,
+``sensor_timing_x4_1300.txt``, ``crossbar_x4_1300.txt`` and ``worst_paths_x4_1300.txt``, hold
+for G4's identical layout and parasitics.
+
 Release 1.2, run X6
 ===================
 

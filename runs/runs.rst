@@ -263,6 +263,28 @@ specification's clock uncertainty. Area is the standard-cell area of the placed 
      - 0
      - 97,387
      - 13,765.4
+   * - G3
+     - 473899c
+     - speed grade, recorded
+     - 4
+     - +14.3
+     - 0
+     - +11.9 ps
+     - none
+     - 0
+     - 97,387
+     - 13,765.4
+   * - G4
+     - 6b46e17
+     - speed grade, release run of 1.3
+     - 4
+     - +14.3
+     - 0
+     - +11.9 ps
+     - none
+     - 0
+     - 97,387
+     - 13,765.4
 
 P1 and P2 ran on 05f86a7 with the configuration ring's RTL as it stood before its commit
 (48f4944), which changed it only in the register write of the report shapes. P3 likewise ran
@@ -276,7 +298,9 @@ derivative (``signoff/csi_engine_x4.toml``), and X6 is the release run of releas
 clone, which gave X5's routed DEF (db84a718) again; X1's global routing log was not kept, X2's and
 X3's ended with 21 edges over the derated capacity and X5's with 25, each with free tracks. X4's
 global routing log was overwritten by X5's.
-G1 and G2 are whole sign-offs of the 1.3 GHz speed grade (``signoff/csi_engine_x4_1300.toml``);
+G1 to G3 are whole sign-offs of the 1.3 GHz speed grade (``signoff/csi_engine_x4_1300.toml``),
+and G4 is the release run of release 1.3 from a clean clone, which gave G2's routed DEF
+(fa6dbddd) again;
 G1's global routing log was overwritten by G2's, which ended with 18 edges over the derated
 capacity, each with free tracks.
 Cell area is the sign-off command's standard-cell area of the routed block, and placed cells its
@@ -295,11 +319,13 @@ Records
 * ``alarm_latency.rst``: the alarm latency simulation and its failure on an extra alarm stage.
 * ``views.rst``: the hand-off views, their read-back and its failure on a damaged LEF, and the
   sensor timing in the router's timer.
-* ``release.rst``: S6, the release run of release 1.0, E5, the release run of release 1.1, and
-  X6, the release run of release 1.2, each with the release bars.
+* ``release.rst``: S6, the release run of release 1.0, E5, the release run of release 1.1,
+  X6, the release run of release 1.2, and G4, the release run of release 1.3, each with the
+  release bars (``signoff_x4_1300.txt`` holds G4's summary of the speed grade).
 * ``x4.rst``: X1 to X5, the four-engine derivative's trial synthesis, placement, first full pass,
   sign-off, clock rebalancing and reload fix, with its placed and routed pictures (``place_x4.png``, ``route_x4.png``).
-* ``x4_1300.rst``: G1 and G2, the speed grade's first run at 769 ps and its closing run, with
+* ``x4_1300.rst``: G1 to G3, the speed grade's first run at 769 ps, its closing run and its
+  recorded sign-off, with
   the before-and-after table and the near-failing paths of X6, G1 and G2 (``near_paths_x6.txt``,
   ``near_paths_g1.txt``, ``near_paths_g2.txt``) and its routed picture (``route_x4_1300.png``).
 * ``eco1.rst``: E1 to E4, the ECO that adds the droop statistics registers, with the block before

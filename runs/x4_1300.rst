@@ -77,6 +77,20 @@ pin (late at most 288.4 ps, skew 33.2 ps at SS, ``clock_report_x4_1300.txt``), t
 interface (worst hold 18.4 ps at FF, ``sensor_timing_x4_1300.txt``) and the crossbar
 (worst 170.8 ps, ``crossbar_x4_1300.txt``).
 
+G3, the recorded run
+====================
+
+G3 (commit 473899c) signed off G2's layout again with ``--record``, which wrote the speed
+grade's row into ``signoff.csv``. Every figure equals G2's:
+
+.. code-block:: text
+
+   SIGNOFF PASS csi_engine_x4_1300: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+G4, the release run of release 1.3 from a clean clone of 6b46e17, rebuilt G2's routed DEF
+(fa6dbddd) and repeated every figure with the release bars (``release.rst``,
+``signoff_x4_1300.txt``).
+
 Before and after
 ================
 
@@ -132,6 +146,53 @@ Before and after
      - 273
      - 191
      - 273
+
+DRC draws
+=========
+
+The sign-off's DRC deck runs on 105 of the die's 525 windows, drawn by its seed. On G2's
+routed DEF (fa6dbddd, the layout of G3) four further draws ran, each as::
+
+    signoff run -j 3 signoff/csi_engine_x4_1300.toml --only drc --seed N --out build/signoff/x13_drc_seedN
+
+for N = 1 to 4. Each window was told apart by the bounding boxes of its V1 shapes, or of its
+other local shapes where it had no V1, in the window layout that the deck read
+(``drc/window*.gds`` of each run, read with KLayout); each draw gave 105 distinct windows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 20 42
+
+   * - Draw
+     - Windows
+     - Judged markers
+     - Markers in rules that stock blocks break
+   * - G3 (default seed)
+     - 105
+     - 0
+     - 113,653 in 15 rules
+   * - Seed 1
+     - 105
+     - 0
+     - 113,698 in 16 rules
+   * - Seed 2
+     - 105
+     - 0
+     - 110,469 in 16 rules
+   * - Seed 3
+     - 105
+     - 0
+     - 114,494 in 16 rules
+   * - Seed 4
+     - 105
+     - 0
+     - 112,505 in 16 rules
+
+Together the five draws covered 272 of the 525 windows, and none found a marker of a class
+that a stock block doesn't break. The rules are release 1.2's 15 (LIG.LISD.S.7, LIG.S.4-5,
+LIG.SDT.S.8, M1.S.2, M4.S.3, M4.S.4, M4.S.5, M5.S.5, V0.S.1, V1.S.4, V2.M3.AUX.2 and
+V4.M5.AUX.2 to V7.M8.AUX.2) and, in the four seeded draws, GATE.S.1. The other 253 windows
+were not checked by the deck.
 
 Not checked
 ===========
