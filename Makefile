@@ -378,6 +378,19 @@ near-paths: $(BUILD)/6_final.odb
 	  PATHS_ODB=$(BUILD)/6_final.odb PATHS_REPORT=$(BUILD)/reports/near_paths.txt \
 	  PATHS_LABEL="$(LEVEL), DEF sha256 $$(sha256sum < $(BUILD)/6_final.def | cut -c1-8)" $(LAYOUT) scripts/near_paths.tcl
 
+# Clock gates' enable slack and clock arrivals in the sign-off run, at the slow and the fast corner
+.PHONY: gate-timing
+gate-timing: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/reports
+	for corner in SS FF; do \
+	  libs="$(SLOW_LIBS)"; test $$corner = SS || libs="$(FAST_LIBS)"; \
+	  PATHS_MODE=func PATHS_CORNER=$$corner PATHS_LIBS="$$libs" PATHS_RUN=$(SIGNOFF_RUN) \
+	    PATHS_ODB=$(BUILD)/6_final.odb PATHS_REPORT=$(BUILD)/reports/gate_timing_$$corner.txt \
+	    PATHS_LABEL="$(LEVEL), DEF sha256 $$(sha256sum < $(BUILD)/6_final.def | cut -c1-8)" \
+	    $(LAYOUT) scripts/gate_timing.tcl || exit 1; \
+	  tail -n 1 $(BUILD)/reports/gate_timing_$$corner.txt; \
+	done
+
 # Every test of the project, as CI runs it
 test:
 	bash scripts/run_tests.sh
@@ -433,7 +446,7 @@ signoff:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(X4_BUILD) $(X13_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(X4_BUILD) $(X13_BUILD) $(XLP_BUILD)
 
 # ECO stages on the released database
 include eco/eco.mk
@@ -444,3 +457,6 @@ include x4/x4.mk
 
 # The four-engine derivative's 1.3 GHz speed grade
 include x4_1300/x4_1300.mk
+
+# The four-engine derivative's low-power revision
+include x4_lp/x4_lp.mk
