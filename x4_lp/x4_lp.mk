@@ -53,6 +53,16 @@ x4_lp-%: $(XLP_SRC)/design.json $(XLP_ROOT)/flow/settings.tcl FORCE
 x4_lp-sims: $(XLP_SRC)/design.json
 	DESIGN=$(XLP_SRC)/design.json BENCH=$(XLP_SRC)/tb WORK=$(XLP_BUILD)/sims TOP=$(X4) tests/run_sims.sh
 
+# Clock gate bench of the revision's RTL: every gate stops its clock when idle and passes it in every cycle that
+# needs it, in the workload, across each reset and in scan shift
+.PHONY: x4_lp-gate-bench x4_lp-gate-mutants
+x4_lp-gate-bench: $(XLP_SRC)/design.json
+	DESIGN=$(XLP_SRC)/design.json BENCH=$(XLP_SRC)/tb WORK=$(XLP_BUILD)/gate_bench x4_lp/tests/run_clock_gate_bench.sh
+
+# The same bench on copies with one gate's enable held at 1 or at 0, each of which it must fail
+x4_lp-gate-mutants: $(XLP_SRC)/design.json
+	python3 x4_lp/tests/gate_mutants.py --design $(XLP_SRC)/design.json --work $(XLP_BUILD)/gate_mutants
+
 # Every SRAM's clock pin driven by a clock gate of its own, at placement and after routing
 .PHONY: x4_lp-gate-check
 x4_lp-gate-check: $(XLP_SRC)/design.json $(XLP_ROOT)/flow/settings.tcl
