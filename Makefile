@@ -406,7 +406,7 @@ routed-check: $(BUILD)/6_final.odb
 	python3 scripts/check_floorplan.py $(BUILD)/6_final.def
 
 # Whole sign-off of a fresh build, then the project's own checks, for the block, the ECO'd block, the four-engine
-# derivative and its 1.3 GHz speed grade in turn. Every check runs, and any failure fails the target. SIGNOFF_ARGS = --record renews
+# derivative, its 1.3 GHz speed grade and its low-power revision in turn. Every check runs, and any failure fails the target. SIGNOFF_ARGS = --record renews
 # runs/signoff.csv.
 SIGNOFF_JOBS ?= $(THREADS)
 signoff:
@@ -442,6 +442,7 @@ signoff:
 	done; \
 	$(MAKE) x4-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || failed=$$((failed + 1)); \
 	$(MAKE) x4_1300-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || failed=$$((failed + 1)); \
+	$(MAKE) x4_lp-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || failed=$$((failed + 1)); \
 	echo "signoff target: $$failed check(s) failed"; \
 	test $$failed -eq 0
 

@@ -82,9 +82,35 @@ x13_steps() {
   step "speed grade: abstract" make x4_1300-lef
   echo "speed grade: $passed passed, $failed failed"
 }
+# Low-power revision of the derivative, on the same eight threads after the speed grade
+lp_steps() {
+  local lp=build/csi_engine_x4_lp
+  passed=0
+  failed=0
+  step "revision: patched copy" make x4_lp-src
+  step "revision: lock, design and bench" signoff run -j 4 signoff/csi_engine_x4_lp.toml \
+    --only lock,design,bench --out build/signoff/csi_engine_x4_lp.ci
+  step "revision: clock gate bench" make x4_lp-gate-bench
+  step "revision: clock gate bench kills every held enable" make x4_lp-gate-mutants
+  step "revision: synthesis" make x4_lp-synth
+  step "revision: floorplan and placement" make x4_lp-place
+  step "revision: early sign-off" signoff run -j 4 signoff/csi_engine_x4_lp.toml --early $lp/3_place.def \
+    --out build/signoff/csi_engine_x4_lp.early
+  step "revision: floorplan check" make x4_lp-check
+  step "revision: routing" make x4_lp-route
+  step "revision: routed floorplan check" make x4_lp-routed-check
+  step "revision: every SRAM on a clock gate of its own" make x4_lp-gate-check
+  step "revision: layout check" python3 scripts/check_layout.py $lp/reports/6_final_checks.txt \
+    --pending signoff/pending --name csi_engine_x4_lp
+  step "revision: IR feed points match the routed straps" bash -c "python3 scripts/power_sources.py \
+    $lp/6_final.def $lp/power_sources.toml && cmp $lp/power_sources.toml signoff/csi_engine_x4_lp_power.toml"
+  step "revision: abstract" make x4_lp-lef
+  echo "revision: $passed passed, $failed failed"
+}
 mkdir -p build
 x13_log=build/speed_grade_tests.log
-x13_steps > $x13_log 2>&1 &
+lp_log=build/revision_tests.log
+{ x13_steps > $x13_log 2>&1; lp_steps > $lp_log 2>&1; } &
 x13_pid=$!
 x4_log=build/derivative_tests.log
 x4_steps > $x4_log 2>&1 &
@@ -135,7 +161,7 @@ else
 fi
 
 # Join the speed grade's steps, then compare its abstract with the derivative's
-echo "=== waiting for the speed grade's steps"
+echo "=== waiting for the speed grade's and the revision's steps"
 wait $x13_pid || true
 cat $x13_log
 if x13_counts=$(grep -E '^speed grade: [0-9]+ passed, [0-9]+ failed$' $x13_log | tail -n 1); then
@@ -145,7 +171,19 @@ else
   echo "=== the speed grade's steps ended without their counts"
   failed=$((failed + 1))
 fi
+cat $lp_log
+if lp_counts=$(grep -E '^revision: [0-9]+ passed, [0-9]+ failed$' $lp_log | tail -n 1); then
+  passed=$((passed + $(echo "$lp_counts" | awk '{print $2}')))
+  failed=$((failed + $(echo "$lp_counts" | awk '{print $4}')))
+else
+  echo "=== the revision's steps ended without their counts"
+  failed=$((failed + 1))
+fi
 step "speed grade: abstract and M9 straps equal release 1.2's" make x4_1300-abstract-check
+step "revision: abstract and M9 straps equal release 1.2's" make x4_lp-abstract-check
+step "revision: gate check fails on broken copies and on release 1.2" env \
+  SRAM_GATES_DEF=build/csi_engine_x4_lp/3_place.def SRAM_GATES_UNGATED_DEF=build/csi_engine_x4/6_final.def \
+  python3 -m pytest -q -p no:cacheprovider tests/gates
 step "drop-in check fails on moved copies" env ABSTRACT_REF_LEF=build/csi_engine_x4/views/csi_engine_x4.lef \
   ABSTRACT_REF_DEF=build/csi_engine_x4/6_final.def python3 -m pytest -q -p no:cacheprovider tests/abstract
 

@@ -95,6 +95,15 @@ x4_lp-abstract-check:
 	python3 scripts/check_abstract.py --reference $(X4_BUILD)/views/$(X4).lef --candidate $(XLP_BUILD)/views/$(X4).lef \
 	  --reference-def $(X4_BUILD)/6_final.def --candidate-def $(XLP_BUILD)/6_final.def
 
+# Routed DEF of release 1.4, which a rebuild must give again
+.PHONY: x4_lp-released-check
+XLP_RELEASED_DEF_HASH := x4_lp/released_def.sha256
+x4_lp-released-check: $(XLP_SRC)/design.json $(XLP_ROOT)/flow/settings.tcl
+	+$(XLP_MAKE) $(XLP_BUILD)/6_final.odb
+	@expected=$$(cat $(XLP_RELEASED_DEF_HASH)); actual=$$(sha256sum < $(XLP_BUILD)/6_final.def | cut -d' ' -f1); \
+	if [ "$$expected" = "$$actual" ]; then echo "revision DEF: PASS: sha256 $$actual as at release 1.4"; \
+	else echo "revision DEF: FAIL: sha256 $$actual, release 1.4 has $$expected"; exit 1; fi
+
 # Whole sign-off of the revision from a fresh build, its hand-off views, then the project's own checks on it.
 # The drop-in check needs the derivative's views. Every check runs, and any failure fails the target.
 .PHONY: x4_lp-signoff
@@ -102,6 +111,7 @@ x4_lp-signoff:
 	rm -rf $(XLP_BUILD)
 	$(MAKE) x4_lp-route
 	failed=0; \
+	$(MAKE) x4_lp-released-check || failed=$$((failed + 1)); \
 	python3 scripts/power_sources.py $(XLP_BUILD)/6_final.def $(XLP_BUILD)/power_sources.toml && \
 	  cmp $(XLP_BUILD)/power_sources.toml signoff/$(XLP)_power.toml || failed=$$((failed + 1)); \
 	$(MAKE) x4_lp-handoff || failed=$$((failed + 1)); \
