@@ -444,3 +444,100 @@ grade runs*.
        and the M8 and M9 mesh unchanged. Sign-off's IR check cannot run on a placed DEF,
        so the drop is measured on each routed run.
      - ``ir`` in runs G1 and G2; the sensor pins' drop by ``scripts/sensor_ir.py``.
+
+Low-power revision
+==================
+
+The plan of ``csi_engine_x4_lp`` was checked in the same way, from the specification's
+revision section, release 1.2's sign-off reports and its clock tree script, before any
+design work. Rows W1 to W7 are its cases. Runs L1 and L2 are the revision's runs in *Low-power
+revision runs*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - W1
+     - The wrapper's ``ICGx1`` at a 25 fF SRAM clock pin gives about 188 ps and a 371 ps slew
+       at SS, so the latest SRAM (a sum SRAM, 278.7 ps in X6) reaches about 420 ps, over the
+       380 ps insertion limit, with about 170 ps of skew and a slew beyond the SRAM's 227 ps
+       table.
+     - Major
+     - Each SRAM gate takes the place of the ``clock_macro`` buffer: the tree script moves it
+       to its SRAM's pin, hangs it on the net that feeds the nearest leaf buffer and sizes it
+       from ``ICGx2`` to ``ICGx5`` to the registers' arrival. In L1 every gate came within
+       -9.6 to +3.5 ps of the target, as ``ICGx3`` to ``ICGx5``, and the SRAM pins saw 267.8
+       to 279.8 ps at SS with slews of 44 to 71 ps, and in L2 258.0 to 289.2 ps with slews of
+       45 to 72 ps.
+     - Tree script log and ``scripts/gate_timing.tcl`` on L1 and L2; the project's clock
+       report over every flop, SRAM and the sensor pin at SS and FF.
+   * - W2
+     - The derivative's tree script frees every macro's clock pin, hangs every clock gate on
+       the centre net and feeds each SRAM from a new ungated buffer. Inherited as it is, it
+       leaves the 32 SRAM gates driving nothing, and SRAM power returns to about 107 mW.
+     - Critical
+     - The revision has its own tree script, which frees only the sensor's pin and keeps
+       each SRAM on its gate. It stops with an error if an SRAM's clock pin is not driven by
+       a gate, or if the gate drives anything else. ``scripts/check_sram_gates.py`` checks
+       the placed and the routed DEF.
+     - ``make x4_lp-gate-check`` in ``make signoff``; the test ``tests/gates`` fails it on
+       release 1.2's routed DEF (32 of 32 SRAMs on ``clock_macro`` buffers) and on copies
+       with two SRAMs on one gate, an SRAM on a buffer, and a gate's enable tied high.
+   * - W3
+     - The comparison of IR by totals (about 145 mW against X6's 157.8 mW at 1.76%) hides a
+       move of current: with the assumption on top, each snapshot bank rises from 3.36 to
+       about 3.68 mW, and the drop under the bank columns could reach about 1.93%.
+     - Major
+     - The drop was read column by column on the first routed run. L1 dropped at most
+       1.02% on VDD and 1.10% on VSS, both in the west bank column beside the banks, and
+       0.56% and 0.91% at the banks themselves, because the logic's and the tree's current
+       fell with the SRAMs'. No strap was added.
+     - ``scripts/ir_columns.py`` on the ``ir`` folder of L1 and L2; sign-off's ``ir`` check;
+       the sensor pins' drop by ``scripts/sensor_ir.py``.
+   * - W4
+     - The engines' operands and accumulators and the formatter's entries are gated already.
+       A new gate on the launch side of the engines' weight-to-product path, the thinnest
+       core path, would add the gate's delay to it.
+     - Major
+     - No register gate was added (the first lever met the goal, see the specification's
+       *Levers*), so no gated group moved.
+     - The clock gate bench checks the six existing register gates; sign-off slack in L1 and
+       L2.
+   * - W5
+     - A gated group with a synchronous reset needs the reset in its gate's enable, or a
+       core reset alone leaves its old value (a ``cfg_valid`` left at 1 reopens the reload
+       hazard fixed in release 1.2).
+     - Major
+     - No new group was gated. Of the existing gates, the engines' and the reduction's
+       include ``!rst_n``. The formatter's did not; its registers have no reset, so nothing
+       was lost, but the clock gate bench failed it (closed in 37 of 38 power-up reset
+       cycles), and patch 75 adds the term.
+     - Clock gate bench, check ``gate-reset``, in all four runs; mutants with each gate's
+       enable held at 0 fail it.
+   * - W6
+     - Deep enables (the report buffers' ``ce``, about eight levels; the sum SRAMs', three)
+       must settle before the gate's own clock edge, which comes about 50 ps before the
+       SRAM's pin.
+     - Minor
+     - Read in the first timing report: in L1 the worst enable slack at SS is +144.5 ps (the
+       report buffer ``pong``), then +152.6 ps (an engine's gate) and +211.8 ps (buffer
+       ``ping``); the sum SRAMs' gates have +247.6 ps or more. Enable hold at FF is +83.0 ps
+       or more. In L2 the SRAM gates' worst is +214.2 ps (a codebook SRAM), the report
+       buffers' +240.7 ps, the register gates' +142.8 ps, and enable hold at FF +64.9 ps.
+     - ``make x4_lp-gate-timing`` on L1 and L2 (``runs/gate_timing_x4_lp.txt``).
+   * - W7
+     - Release 1.2's bench cannot see a gate that stays open, since an SRAM clocked with
+       ``ce`` low does nothing.
+     - Major
+     - The clock gate bench (``x4_lp/tb/clock_gate_tb.sv``) runs release 1.2's bench inside it
+       and checks at every SRAM clock pin and at the six register gates that each gate stops
+       its clock when idle and passes it whenever the unit reads, writes or is reset: in the
+       workload, across a lone core or ring reset in traffic, in the first cycle after each
+       reset, and in scan shift.
+     - ``make x4_lp-gate-bench`` (four runs) and ``make x4_lp-gate-mutants`` (19 mutants, each
+       enable held at 1 or 0 and each test enable at 0, all killed).

@@ -700,6 +700,74 @@ one folder. ``make x4_1300-abstract-check`` compares the LEF's outline and every
 and the routed M9 straps, with release 1.2's. The scan chains are 16 of 1,214 and 1,215
 flops, in ``build/csi_engine_x4_1300/scan_chains.txt``.
 
+Low-power revision
+==================
+
+``csi_engine_x4_lp`` (release 1.4) is ``csi_engine_x4`` at 1.2 GHz with each SRAM's clock
+gated by its enable. You take it in place of the four-engine derivative without changing the
+chip's floorplan, routing, bumps or constraints. Its figures come from run L2, on the routed
+DEF that release 1.4 holds (sha256 22e1422e).
+
+These stay as in release 1.2:
+
+* the cell name ``csi_engine_x4``, its ports and its function, cycle by cycle at the ports,
+* the outline of 244.512 x 203.040 um, every signal pin on release 1.2's layer and rectangle,
+  the supply pins (the M9 straps) and the bump pattern,
+* the constraints of both modes, the port budgets and the shift mode,
+* the droop sensor, its site and its views.
+
+These change, and come from the revision's own views: the Liberty of each mode at each
+corner, the netlist, the SPEF and the power.
+
+The block draws 71.6 mW on the workload at TT, against release 1.2's 157.8 mW, because each
+SRAM is clocked only in the cycles that read or write it (22.4 mW for the 32 SRAMs and the
+sensor, against 108.1 mW). For the chip's IR analysis the block is signed off at 143.6 mW, which
+counts each SRAM at the specification's assumption (3 mW for each 256x64 SRAM, 1.5 mW for each
+smaller one) on top of its workload power. At that power the drop is 0.99% on ``VDD`` and 1.11%
+on ``VSS`` with release 1.2's bumps, and 0.70% and 0.80% at the sensor's supply pins. The
+block's current moves with its workload more than release 1.2's did: an idle block draws
+little SRAM power, and a burst of snapshot reads draws several banks' 3.4 mW at once.
+
+Each SRAM's clock passes through an integrated clock gate (``ICGx2`` to ``ICGx5``) next to its
+clock pin, which takes the place of release 1.2's leaf buffer there. The gates' test enable is
+tied low, so in shift an SRAM is clocked only in cycles with its ``ce`` set, which the scan
+data decides, as in release 1.2 the SRAMs' contents are not kept across shift. The three older
+gates on register groups pass the clock whenever ``scan_en`` is high, so every chain shifts as
+in release 1.2: 16 chains of 1,214 and 1,215 flops (``build/csi_engine_x4_lp/scan_chains.txt``).
+The insertion you balance to is over every flop, SRAM and the sensor pin:
+
+.. list-table:: Insertion in ps, over every flop, SRAM and the sensor pin (L2)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Min
+     - Mean
+     - Max
+   * - ``clk``
+     - SS
+     - 238.4
+     - 251.1
+     - 272.6
+   * - ``clk``
+     - FF
+     - 151.1
+     - 166.6
+     - 186.8
+
+With the late derate the largest ``clk`` insertion is 294.8 ps at SS and the skew 36.9 ps
+(``runs/clock_report_x4_lp.txt``). The mean is 12.5 ps later at SS and 9.5 ps later at FF
+than release 1.2's, so a chip that balanced its interface registers to release 1.2 must time
+its interfaces again with the revision's Liberty, or move its registers' clock by that much. The
+sensor interface's worst hold margin is 13.9 ps at FF in both modes
+(``runs/sensor_timing_x4_lp.txt``).
+
+``make x4_lp-handoff`` writes the views into ``build/csi_engine_x4_lp/views``, reads them back
+in eleven steps and copies them into ``build/csi_engine_x4_lp/handoff`` under the level's name
+(``csi_engine_x4_lp.lef``, ``csi_engine_x4_lp_slow.lib`` and so on). ``make
+x4_lp-abstract-check`` compares the LEF's outline and every pin shape, and the routed M9
+straps, with release 1.2's.
+
 Estimates
 =========
 

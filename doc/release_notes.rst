@@ -2,6 +2,93 @@
 Batura-CSI release notes
 ==========================
 
+Release 1.4
+===========
+
+Release 1.4 adds ``csi_engine_x4_lp``, the four-engine derivative's low-power revision at 1.2
+GHz, as a drop-in replacement for ``csi_engine_x4``: the same function, cell name, ports,
+outline, pins, M9 supply straps, bumps and constraints, with each SRAM's clock gated by its
+enable. It draws 71.6 mW on the workload against release 1.2's 157.8 mW. The revision is built
+from the derivative's sources with two patches of ``x4_lp/patches`` and laid out from
+``x4_lp/flow`` after the derivative's settings. Releases 1.0 to 1.3 are unchanged in it: their
+routed DEFs keep the hashes 592ff5fb, be9029bb, db84a718 and fa6dbddd, and ``make x4_lp-route``
+builds the revision's, whose hash ``x4_lp/released_def.sha256`` holds (22e1422e).
+
+Changes from 1.3
+----------------
+
+* The revision, with its specification (Low-power revision), its integration notes, its review
+  rows (W1 to W7), its sign-off configuration and locked limits
+  (``signoff/csi_engine_x4_lp.toml``), whose power goal is the workload power, at most 80 mW,
+  and whose IR analysis adds the specification's SRAM assumption (72 mW) on top.
+* Patch 70 puts the ``clock_gate`` wrapper in front of every SRAM macro, enabled by its
+  ``ce``. Patch 75 adds the core reset to the formatter's datapath gate enable, so that every
+  gate passes its clock in reset; the gated registers have no reset, so no function changes.
+* The revision's clock tree script keeps each SRAM on its gate, moves the gate to the SRAM's
+  pin and sizes it from ``ICGx2`` to ``ICGx5`` to the registers' arrival, and frees only the
+  sensor's clock pin. ``scripts/check_sram_gates.py`` checks that every SRAM clock pin has a
+  gate of its own.
+* A clock gate bench (``x4_lp/tb/clock_gate_tb.sv``) checks at every SRAM clock pin and every
+  register gate that the clock stops when idle and passes when needed, in the workload, across
+  each reset alone and in scan shift. Its 19 mutants, each with one enable held, all fail it.
+* ``scripts/gate_timing.tcl`` reports each gate's enable slack and the arrival and slew at what
+  it drives, and ``scripts/ir_columns.py`` gives the drop column by column.
+* Signal pins and the grid come from the speed grade's scripts (release 1.2's pin table, no
+  added straps).
+
+Figures of the revision, run L2
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - L2
+   * - Power on the workload, at TT
+     - 71.6 mW (goal at most 80 mW): SRAMs and sensor 22.4, registers 27.7, clock tree 11.8,
+       combinational 9.8 mW, of which leakage 4.2 mW; release 1.2 157.8 mW
+   * - Power for the IR analysis
+     - 143.6 mW, with 72 mW of SRAM assumption on top
+   * - Setup slack, both modes, all corners
+     - +6.0 ps (func, SS, ``rpt_ready`` into the formatter); TNS 0
+   * - Hold slack
+     - +10.0 ps (FF), both modes
+   * - ``clk`` insertion and skew
+     - late at most 294.8 ps and skew 36.9 ps at SS, 201.2 and 39.0 ps at FF, over every
+       flop, SRAM and the sensor pin
+   * - Static IR drop
+     - VDD 0.99%, VSS 1.11%; sensor pins 0.70% and 0.80%
+   * - Die area and utilization
+     - 49,645.7 um2, the derivative's outline; 61.5% placed, 62.5% routed
+   * - Cells
+     - 85,106 standard cells synthesized; 96,924 routed (limit 164,000); standard-cell area
+       13,682.8 um2
+   * - SLVT share
+     - 8.4% of the routed cells
+   * - Abstract against release 1.2
+     - outline, 273 pins with 346 shapes and 75 M9 straps equal
+
+Known limits
+------------
+
+* The setup margin is +6.0 ps, on ``rpt_ready`` into the formatter, and the idle scan inputs
+  into the ring's first registers come next (+5.7 ps in L1). The skid buffer named in review
+  row V3 would relieve the first; it is not applied, since the path meets the clock.
+* The second lever of the plan, clock gates on register groups that are not gated yet, was
+  not taken, because the SRAM gates alone met the goal; it is worth less than 7.7 mW.
+* In shift the SRAM gates' test enable is tied low, so an SRAM is clocked only when the scan
+  data sets its ``ce``.
+* The clock gate bench runs on the RTL with zero delay, and judges a unit drained 64 cycles
+  after its last visible activity, so a gate that stays open up to 64 cycles too long is not
+  caught. Two sum SRAMs are used in the workload but not in the reset cases, where they are
+  checked idle only. It runs in the project's sign-off target, not in the sign-off command,
+  whose benches may not reach inside the design.
+* Every limit of release 1.2 holds for the revision too: typical-only SRAM views and one RC
+  corner, LVS traced only, equivalence partly sampled, the mutant survivors, and the ready
+  bound checked in part.
+
+
 Release 1.3
 ===========
 

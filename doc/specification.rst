@@ -1547,3 +1547,157 @@ Runs G1 and G2
 
 The speed grade's RTL is the derivative's, frozen at release 1.2, and no RTL change was
 needed. The runs are recorded in *Speed grade runs*.
+
+Low-power revision
+==================
+
+``csi_engine_x4_lp`` is the four-engine derivative at 1.2 GHz with each SRAM's clock gated by
+its enable, signed off as a level of its own. It replaces ``csi_engine_x4`` without any change
+at the chip: the function, the cell name ``csi_engine_x4``, the ports, the outline of exactly
+244.512 x 203.040 um, every pin's layer and rectangle, the M9 supply straps and the bump
+pattern are release 1.2's, and so are the constraints (``constraints/``) and the bench of
+release 1.2, which runs on the revision unchanged. Its hand-off views carry the level's name
+in their file names, as the speed grade's do.
+
+Where the power goes
+--------------------
+
+The SRAM Liberty views charge 1.345 pJ on every clock edge whether ``ce`` is set or not, so in
+release 1.2 every SRAM draws 3.36 mW in every cycle. On the derivative's workload each
+snapshot bank is enabled in 17.2% of cycles and each codebook SRAM in 12 to 45%, the sum SRAMs
+in 2 to 4%, the scheduler's SRAMs in under 1% and the report buffers in 0.05%, so about 5.4
+of the 32 SRAMs are busy in an average cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part, on the workload at TT
+     - Release 1.2 (run X6)
+     - Revision, first run (L1)
+     - Revision, signed off (L2)
+   * - SRAMs and sensor
+     - 108.1 mW
+     - 22.4 mW
+     - 22.4 mW
+   * - Registers
+     - 27.7 mW
+     - 27.7 mW
+     - 27.7 mW
+   * - Clock tree, gates included
+     - 12.3 mW
+     - 11.8 mW
+     - 11.8 mW
+   * - Combinational logic
+     - 9.8 mW
+     - 9.9 mW
+     - 9.8 mW
+   * - Leakage (in the parts above)
+     - 4.2 mW
+     - 4.2 mW
+     - 4.2 mW
+   * - Workload power
+     - 157.8 mW
+     - 71.8 mW
+     - 71.6 mW
+   * - Power for the IR analysis (72 mW added)
+     - 157.8 mW
+     - 143.8 mW
+     - 143.6 mW
+
+The power goal is the workload power, ``power_mw - 72.0`` in the sign-off command's terms, at
+most 80 mW.
+
+Levers
+------
+
+The levers were taken in this order, each judged on its measured saving.
+
+#. Each SRAM's clock is gated by its ``ce`` through the ``clock_gate`` wrapper (patch
+   ``x4_lp/patches/70-sram-clock-gates.patch``). The expected SRAM power is 5.4 x 3.36 = 18 mW
+   plus the share of the idle SRAMs' leakage and pins, about 22 mW against 108 mW. Run L1
+   measured 21.9 mW for the 32 SRAMs and 0.1 mW for the 32 gates, and 71.8 mW in all.
+#. Clock gates on register groups that are not gated yet. The candidates are the
+   configuration and status copies (``u_cfg_ring``, 708 registers, 0.5 mW in L1), the
+   scheduler's state (1,952 registers, 2.9 mW) and the reduction's registers outside its
+   datapath gate (part of 3,220 registers, 4.3 mW). A gate removes only the clock power of the
+   registers that hold, so the whole lever is worth less than these groups' 7.7 mW. It was not
+   taken: the first lever alone meets the goal with 8 mW to spare, and each new gate adds a
+   branch that the tree must balance.
+#. SLVT cells only where a path needs them. The revision keeps the derivative's
+   synthesis and repair settings, which already use SLVT only where repair needs it (SLVT
+   share 8.4% of the routed cells in L2).
+
+A gate's latch holds ``ce`` through the high phase, so the SRAM is clocked exactly in the
+cycles that read or write it. The macro's model leaves no data after a disabled cycle, and in
+the gated revision the read word simply stays, so no read that the design uses changes.
+
+Clock gates in the tree
+-----------------------
+
+The wrapper's ``ICGx1`` gives about 188 ps and a 371 ps slew into a 25 fF SRAM clock pin at
+SS, which would put the latest SRAM at about 420 ps, over the 380 ps insertion limit and
+beyond the SRAM's 227 ps slew table. Each SRAM gate therefore takes the place of the
+derivative's ``clock_macro`` buffer. The revision's tree script (``x4_lp/flow/cts.tcl``)
+frees only the sensor's clock pin. It takes each SRAM gate off the clock net before the
+register tree is built, then moves it to its SRAM's clock pin, hangs it on the net that feeds
+the nearest leaf buffer and sizes it from ``ICGx2`` to ``ICGx5`` (SLVT) to the registers'
+arrival, one buffer higher if even the strongest gate comes late. The derivative's script,
+inherited as it is, would free every SRAM's pin and feed it from a new ungated buffer, which
+leaves the 32 gates driving nothing. ``scripts/check_sram_gates.py`` fails such a layout.
+
+The gate's enable must settle before the gate's own clock edge, about 50 ps ahead of the
+SRAM's pin. The enables are the SRAMs' ``ce``, up to about eight levels deep for the report
+buffers. ``scripts/gate_timing.tcl`` gives each gate's enable slack, its clock arrival and the
+arrival and slew at its SRAM on a sign-off run's parasitics.
+
+The three older gates (the engines' operands and accumulators, the reduction's datapath and
+the formatter's entries) are kept. The formatter's gate had no reset term in its enable, so it
+stayed closed while the core reset was held. Its gated registers have no reset, so this lost
+nothing, but the clock gate bench requires every gate to pass its clock in reset, and patch
+``75-formatter-gate-in-reset.patch`` adds the term.
+
+Power and IR drop
+-----------------
+
+The IR analysis counts each SRAM at the specification's assumption (3 mW for each 256x64 SRAM,
+1.5 mW for each smaller one, 72 mW for the 32) on top of its workload power, since the gated
+workload power of an SRAM lies below that assumption. A busy SRAM is so counted twice, which
+is on the safe side. The total falls from 157.8 mW to about 144 mW, but the current moves: a
+snapshot bank rises from 3.36 mW to about 3.68 mW, so the drop under the bank columns could
+rise to about 1.93%. The drop was read column by column on the first routed run
+(``scripts/ir_columns.py``, 12 columns of 20.4 um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Place
+     - X6, VDD
+     - L1, VDD and VSS
+     - L2, VDD and VSS
+   * - Worst of the block
+     - 1.76%
+     - 1.02% and 1.10%
+     - 0.99% and 1.11%
+   * - Snapshot bank columns (x = 224 to 244 um, 0 to 41 um)
+     - not read
+     - 0.56% and 0.91% at the banks, 1.02% and 1.10% beside them
+     - 0.56% and 0.92% at the banks, 0.92% and 1.11% beside them
+   * - Scheduler's SRAMs
+     - 1.76%
+     - 0.99% and 0.77%
+     - 0.99% and 0.78%
+   * - Report buffers
+     - 1.53% (VSS)
+     - 0.88% and 0.81%
+     - 0.88% and 0.82%
+   * - Sensor's pins
+     - 0.71% and 0.81%
+     - 0.71% and 0.81%
+     - 0.70% and 0.80%
+
+Every column of L1 stays under 1.1% on both rails, and L2's under 1.12%, so no M5 or M6 strap
+was added. The grid,
+the bumps and the M9 mesh are release 1.2's, built by the speed grade's power script with no
+added spans.

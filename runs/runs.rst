@@ -285,6 +285,28 @@ specification's clock uncertainty. Area is the standard-cell area of the placed 
      - 0
      - 97,387
      - 13,765.4
+   * - L1
+     - 578cfaa
+     - low-power revision, SRAM gates and own tree
+     - 4
+     - +5.7
+     - 0
+     - +8.0 ps
+     - none
+     - 0 (router)
+     - 96,588 (flow)
+     - not measured
+   * - L2
+     - fcfb85d
+     - low-power revision, formatter gate in reset, recorded
+     - 4
+     - +6.0
+     - 0
+     - +10.0 ps
+     - none
+     - 0
+     - 96,924
+     - 13,682.8
 
 P1 and P2 ran on 05f86a7 with the configuration ring's RTL as it stood before its commit
 (48f4944), which changed it only in the register write of the report shapes. P3 likewise ran
@@ -303,6 +325,10 @@ and G4 is the release run of release 1.3 from a clean clone, which gave G2's rou
 (fa6dbddd) again;
 G1's global routing log was overwritten by G2's, which ended with 18 edges over the derated
 capacity, each with free tracks.
+L1 and L2 are sign-offs of the low-power revision (``signoff/csi_engine_x4_lp.toml``): L1 ran
+only part of the checks (``x4_lp.rst``), so its cell count is the flow's and its DRC the router's,
+and L2 is a whole sign-off from a fresh build. Their global routing ended with 9 and 20 edges
+over the derated capacity, each with free tracks.
 Cell area is the sign-off command's standard-cell area of the routed block, and placed cells its
 count of the routed block's instances from S1 on.
 
@@ -328,6 +354,12 @@ Records
   recorded sign-off, with
   the before-and-after table and the near-failing paths of X6, G1 and G2 (``near_paths_x6.txt``,
   ``near_paths_g1.txt``, ``near_paths_g2.txt``) and its routed picture (``route_x4_1300.png``).
+* ``x4_lp.rst``: L1 and L2, the low-power revision's first run and its recorded sign-off, with
+  the power parts against X6, the clock report (``clock_report_x4_lp.txt``), the gates' enable
+  timing (``gate_timing_x4_lp.txt``), the drop by column (``ir_columns_x4_lp_l1.txt``,
+  ``ir_columns_x4_lp.txt``), the sensor timing, crossbar and worst paths
+  (``sensor_timing_x4_lp.txt``, ``crossbar_x4_lp.txt``, ``worst_paths_x4_lp.txt``), the
+  command's summary (``signoff_x4_lp.txt``) and the routed picture (``route_x4_lp.png``).
 * ``eco1.rst``: E1 to E4, the ECO that adds the droop statistics registers, with the block before
   and after it and its pictures (``route_eco1.png``, and ``route_eco1_area.png`` with the ECO's
   cells marked).

@@ -55,3 +55,18 @@ csi_engine_x4_1300,setup_slack_ns,0.014311
 csi_engine_x4_1300,synth_cells,85254
 csi_engine_x4_1300,timed_endpoints,101578
 csi_engine_x4_1300,wire_length_um,668219
+csi_engine_x4_lp,bench_candidate_cycles,512
+csi_engine_x4_lp,cell_area_um2,13682.8
+csi_engine_x4_lp,core_area_um2,47731
+csi_engine_x4_lp,die_area_um2,49645.7
+csi_engine_x4_lp,excepted_endpoints,582
+csi_engine_x4_lp,exceptions,9
+csi_engine_x4_lp,hold_slack_ns,0.009969
+csi_engine_x4_lp,max_delays_ns,0.833
+csi_engine_x4_lp,period_ns,0.833
+csi_engine_x4_lp,power_mw,143.603
+csi_engine_x4_lp,setup_slack_ns,0.006017
+csi_engine_x4_lp,synth_cells,85106
+csi_engine_x4_lp,timed_endpoints,101644
+csi_engine_x4_lp,wire_length_um,660444
+csi_engine_x4_lp,workload_power_mw,71.6035
