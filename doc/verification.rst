@@ -395,3 +395,68 @@ fails, naming what moved, on three copies: one signal pin (``ce_data[0]``), one 
 shape of the LEF and one M9 strap of the DEF, each moved by one track (0.048 um). The check
 also fails on an unreadable file, a LEF without exactly one macro or without pins, a line
 that it cannot parse inside a pin, and a DEF that ends early.
+
+Low-power revision
+==================
+
+The revision runs release 1.2's bench and cases unchanged on the derivative's RTL with patches
+70 and 75. In run L2 the design, bench, coverage, mutants and gatesim checks of the sign-off
+command pass: 12 runs pass, on the RTL and on both netlists from three random starts and from
+all ones, coverage reaches 99.7% of lines (1,793 of 1,798) and of branches (797 of 799), and the
+mutants check catches 28 of 30 (one set aside as a RAM-pin change) and 19 of 20. Release 1.2's
+bench cannot see a gate that stays open, because an SRAM clocked with ``ce`` low does nothing,
+so the revision has a bench of its own beside it.
+
+Clock gate bench
+----------------
+
+``x4_lp/tb/clock_gate_tb.sv`` runs ``csi_engine_tb`` inside it and watches the 32 SRAM clock
+pins, with their ``ce``, and the gated clocks of the six register gates (four engines, the
+reduction and the formatter), sampled 0.1 ns after each core edge. ``make x4_lp-gate-bench``
+runs it four times in the four-state simulator, in about 5 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - Each SRAM's clock pin rises at every edge where its ``ce`` is set and stays low at every
+       other; all 32 SRAMs are seen both enabled and idle. Each register gate passes its clock
+       within 3 cycles of its unit taking work and in every reset cycle, and stops it once its
+       unit has been drained for 64 cycles, in a stretch of at least 64 cycles.
+   * - ``scan_shift``
+     - The workload, with ``scan_en`` and ``scan_mode`` forced high for 256 cycles in traffic
+       and for 64 cycles with every unit drained. Every register gate must pass its clock in
+       every such cycle, and each SRAM still follows its ``ce``.
+   * - ``reset_core``
+     - Lone core resets in traffic and elsewhere: every register gate passes its clock while
+       the reset is held, and every SRAM pin is checked in the first cycle after it ends.
+   * - ``reset_ring``
+     - Lone ring resets in traffic, with the first core cycle after each checked at all 32 SRAM
+       pins.
+
+``make x4_lp-gate-mutants`` makes 19 copies of the RTL, each with one enable held: each SRAM
+wrapper's ``ce`` held at 1 or 0 (10), each register gate's enable held at 1 or 0 (6) and each
+register gate's test enable held at 0 (3). It requires the unchanged RTL to pass and every copy
+to fail the bench by a check that the unchanged RTL passes. All 19 were killed, and every check
+of the bench was seen to fail at least once. A workload run asked for lone resets and scan
+windows that it never reaches fails all four scenario checks.
+
+On patch 70 alone the bench failed at the formatter's gate, which stayed closed in 37 of 38
+power-up reset cycles, because its enable had no reset term. Its registers have no reset, so
+nothing was lost, but the requirement holds for every gate, and patch 75 adds the term.
+
+Weaknesses remain. The bench runs on the RTL with zero delay, so a glitch inside one time step
+is not seen. A unit counts as drained 64 cycles after its last visible activity, so a gate left
+open up to 64 cycles too long is not caught. In ``reset_core`` the third sum SRAM, and in
+``reset_ring`` the third and fourth, are never enabled, so they are checked idle only there;
+the workload checks all 32. Scan shift is forced at the ports of an RTL without chains. The
+bench reaches inside the design, which the sign-off command's benches may not, so it runs in
+``make signoff`` and CI rather than in the command.
+
+The SRAM gate check, ``scripts/check_sram_gates.py``, has a test of its own, ``tests/gates``.
+It passes the revision's placed DEF and fails on release 1.2's routed DEF (all 32 SRAMs on
+``clock_macro`` buffers) and on copies with two SRAMs on one gate, an SRAM on a buffer, and a
+gate's enable tied to a ``TIEHI`` cell.
