@@ -75,6 +75,8 @@ Known limits
 * The setup margin is +6.0 ps, on ``rpt_ready`` into the formatter, and the idle scan inputs
   into the ring's first registers come next (+5.7 ps in L1). The skid buffer named in review
   row V3 would relieve the first; it is not applied, since the path meets the clock.
+* The DRC deck samples windows: five draws covered 268 of the revision's 525 windows, with no
+  judged marker, and 257 windows were not checked.
 * The second lever of the plan, clock gates on register groups that are not gated yet, was
   not taken, because the SRAM gates alone met the goal; it is worth less than 7.7 mW.
 * In shift the SRAM gates' test enable is tied low, so an SRAM is clocked only when the scan

@@ -165,3 +165,58 @@ latency and four-state reset simulations, the clock gate bench and the sensor pi
 The thinnest setup path moved from the idle scan input (L1) to the ``rpt_ready`` port path
 into the formatter, which the new enable term loads: X6 had +29.5 ps there and G2 +14.3 ps at
 769 ps. Both are met. Hold at FF rose to +10.0 ps, against X6's +12.3 ps.
+
+DRC draws
+=========
+
+The sign-off's DRC deck runs on 105 of the die's 525 windows, drawn by its seed. On L2's routed
+DEF (22e1422e) four further draws ran, each as::
+
+    signoff run -j 3 signoff/csi_engine_x4_lp.toml --only drc --seed N --out build/signoff/lp_drc_seedN
+
+for N = 1 to 4. Each window was told apart by the bounding box of its V1 shapes in the window
+layout that the deck read (``drc/window*.gds`` of each run, read with KLayout); each draw gave
+105 distinct windows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 20 42
+
+   * - Draw
+     - Windows
+     - Judged markers
+     - Markers in rules that stock blocks break
+   * - L2 (default seed)
+     - 105
+     - 0
+     - 102,397 in 15 rules
+   * - Seed 1
+     - 105
+     - 0
+     - 106,478 in 15 rules
+   * - Seed 2
+     - 105
+     - 0
+     - 102,692 in 15 rules
+   * - Seed 3
+     - 105
+     - 0
+     - 104,087 in 15 rules
+   * - Seed 4
+     - 105
+     - 0
+     - 104,903 in 15 rules
+
+Together the five draws covered 268 of the 525 windows, and none found a marker of a class
+that a stock block doesn't break. The rules are release 1.2's 15 (LIG.LISD.S.7, LIG.S.4-5,
+LIG.SDT.S.8, M1.S.2, M4.S.3, M4.S.4, M4.S.5, M5.S.5, V0.S.1, V1.S.4, V2.M3.AUX.2 and
+V4.M5.AUX.2 to V7.M8.AUX.2). The other 257 windows were not checked by the deck.
+
+Not checked
+===========
+
+The clock gate bench runs on the RTL only, in ``make signoff`` and CI; the sign-off command's
+gate-level simulation runs release 1.2's bench on both netlists, which passes whether a gate is
+open or not. Sign-off's ``ir`` check needs routed nets, so the drop was read on routed runs
+only. The second power lever (register gates) was not built, so its saving is the bound given
+in the specification, not a measured figure.
