@@ -5,7 +5,7 @@ Batura-CSI release notes
 Release 1.4
 ===========
 
-Release 1.4 adds ``csi_engine_x4_lp``, the four-engine derivative's low-power revision at 1.2
+Release 1.4 is commit 6b27dfb. It adds ``csi_engine_x4_lp``, the four-engine derivative's low-power revision at 1.2
 GHz, as a drop-in replacement for ``csi_engine_x4``: the same function, cell name, ports,
 outline, pins, M9 supply straps, bumps and constraints, with each SRAM's clock gated by its
 enable. It draws 71.6 mW on the workload against release 1.2's 157.8 mW. The revision is built
@@ -13,6 +13,34 @@ from the derivative's sources with two patches of ``x4_lp/patches`` and laid out
 ``x4_lp/flow`` after the derivative's settings. Releases 1.0 to 1.3 are unchanged in it: their
 routed DEFs keep the hashes 592ff5fb, be9029bb, db84a718 and fa6dbddd, and ``make x4_lp-route``
 builds the revision's, whose hash ``x4_lp/released_def.sha256`` holds (22e1422e).
+
+The release run, L3, ran ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of
+6b27dfb. It rebuilds and signs off releases 1.0 to 1.3 as before, then builds the revision
+from scratch, checks its DEF hash, writes its views, reads them back and copies them under the
+level's name, compares its abstract with release 1.2's, proves its routed netlist equal to its
+RTL, signs it off with the release bars and runs every project check on it. It ended in:
+
+.. code-block:: text
+
+   SIGNOFF PASS csi_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   released DEF: PASS: sha256 592ff5fb072c3f5e395d59f1cf7d5721a2ec83079fc3041f2e366c6e8c64d473 as at release 1.0
+   SIGNOFF PASS csi_engine_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   derivative DEF: PASS: sha256 db84a718cb661c1bd6f8996ee977c127135af51b3697f22b3c5b70d68125ea9b as at release 1.2
+   SIGNOFF PASS csi_engine_x4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   derivative sign-off: 0 check(s) failed
+   speed grade DEF: PASS: sha256 fa6dbddd179c657f0275f39d6ba1fde31d2e8c8bb077d33150560b3c28c3038f as at release 1.3
+   abstract check: PASS: csi_engine_x4 outline 244.512 x 203.040, 273 pins, 346 shapes and 75 M9 straps as in release 1.2
+   SIGNOFF PASS csi_engine_x4_1300: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   speed grade sign-off: 0 check(s) failed
+   revision DEF: PASS: sha256 22e1422eea4045f882e6d046f17b0b47196a58da4b09cae94e32471cff21a865 as at release 1.4
+   abstract check: PASS: csi_engine_x4 outline 244.512 x 203.040, 273 pins, 346 shapes and 75 M9 straps as in release 1.2
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS csi_engine_x4_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   revision sign-off: 0 check(s) failed
+   signoff target: 0 check(s) failed
+
+``runs/release.rst`` records the run, ``runs/x4_lp.rst`` the revision's runs, and
+``runs/signoff_x4_lp.txt`` holds the command's summary of the revision.
 
 Changes from 1.3
 ----------------
@@ -36,15 +64,15 @@ Changes from 1.3
 * Signal pins and the grid come from the speed grade's scripts (release 1.2's pin table, no
   added straps).
 
-Figures of the revision, run L2
--------------------------------
+Figures of the revision, runs L2 and L3
+---------------------------------------
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
-     - L2
+     - L2 and L3
    * - Power on the workload, at TT
      - 71.6 mW (goal at most 80 mW): SRAMs and sensor 22.4, registers 27.7, clock tree 11.8,
        combinational 9.8 mW, of which leakage 4.2 mW; release 1.2 157.8 mW

@@ -2,6 +2,59 @@
 Release runs
 ============
 
+Release 1.4, run L3
+===================
+
+L3 is the run of release 1.4. It ran from a clean clone of commit 6b27dfb, with ``build`` a
+link to an empty scratch folder::
+
+    make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release
+
+The target rebuilt releases 1.0 to 1.3 and signed each off with the release bars, as in G4,
+and then did the same for the low-power revision: a fresh build from its patched sources
+through routing and the GDS, the check of its DEF hash against ``x4_lp/released_def.sha256``,
+its feed points, its views, their read-back and their copy under the level's name, the
+comparison of its abstract and M9 straps with the derivative's, the equivalence of its routed
+netlist with its RTL, its whole sign-off with the release bars, and every project check on it,
+the SRAM gate check and the clock gate bench among them. It took 165 minutes on 8 threads. The
+five routed DEFs have the hashes of their releases: 592ff5fb... (1.0), be9029bb... (1.1),
+db84a718... (1.2), fa6dbddd... (1.3) and 22e1422e... (1.4), the last equal to L2's.
+
+The ends of the five sign-offs and of the target::
+
+    SIGNOFF PASS csi_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    released DEF: PASS: sha256 592ff5fb072c3f5e395d59f1cf7d5721a2ec83079fc3041f2e366c6e8c64d473 as at release 1.0
+    SIGNOFF PASS csi_engine_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    derivative DEF: PASS: sha256 db84a718cb661c1bd6f8996ee977c127135af51b3697f22b3c5b70d68125ea9b as at release 1.2
+    SIGNOFF PASS csi_engine_x4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    derivative sign-off: 0 check(s) failed
+    speed grade DEF: PASS: sha256 fa6dbddd179c657f0275f39d6ba1fde31d2e8c8bb077d33150560b3c28c3038f as at release 1.3
+    abstract check: PASS: csi_engine_x4 outline 244.512 x 203.040, 273 pins, 346 shapes and 75 M9 straps as in release 1.2
+    SIGNOFF PASS csi_engine_x4_1300: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    speed grade sign-off: 0 check(s) failed
+    revision DEF: PASS: sha256 22e1422eea4045f882e6d046f17b0b47196a58da4b09cae94e32471cff21a865 as at release 1.4
+    abstract check: PASS: csi_engine_x4 outline 244.512 x 203.040, 273 pins, 346 shapes and 75 M9 straps as in release 1.2
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS csi_engine_x4_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    revision sign-off: 0 check(s) failed
+    signoff target: 0 check(s) failed
+
+Nothing was pending, so the release bars passed with nothing open at any level. Each record
+check held its figures within 2%: the four earlier levels' as in G4, and the revision's 17 of
+L2, whose figures L3 repeated exactly (setup +6.0 ps, hold +10.0 ps, 143.6 mW for the IR
+analysis and 71.6 mW on the workload, 85,106 synthesized cells). Releases 1.0 to 1.3 gave the
+figures of G4 again, with every project check passed.
+
+On the revision every project check passed, with the figures of L2 (``x4_lp.rst``): the views
+read back in 11 of 11 steps and were copied under the level's name, the abstract equals release
+1.2's, the routed netlist was proved equal to its RTL, the feed points equal
+``signoff/csi_engine_x4_lp_power.toml``, the clock insertion is late at most 294.8 ps with 36.9
+ps of skew at SS and 201.2 ps with 39.0 ps at FF, the sensor pins drop 0.70% and 0.80%, the
+floorplan check passed on the placed and the routed DEF (SLVT share 4.4% and 8.4%), every SRAM
+clock pin is on a gate of its own, the 16 chains shift, the alarm latency and four-state reset
+simulations pass, and the clock gate bench passes its four runs. The command's summary of L2,
+``signoff_x4_lp.txt``, and its reports hold for L3's identical layout and parasitics.
+
 Release 1.3, run G4
 ===================
 

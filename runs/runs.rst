@@ -307,6 +307,17 @@ specification's clock uncertainty. Area is the standard-cell area of the placed 
      - 0
      - 96,924
      - 13,682.8
+   * - L3
+     - 6b27dfb
+     - low-power revision, release run of 1.4
+     - 4
+     - +6.0
+     - 0
+     - +10.0 ps
+     - none
+     - 0
+     - 96,924
+     - 13,682.8
 
 P1 and P2 ran on 05f86a7 with the configuration ring's RTL as it stood before its commit
 (48f4944), which changed it only in the register write of the report shapes. P3 likewise ran
@@ -327,7 +338,8 @@ G1's global routing log was overwritten by G2's, which ended with 18 edges over 
 capacity, each with free tracks.
 L1 and L2 are sign-offs of the low-power revision (``signoff/csi_engine_x4_lp.toml``): L1 ran
 only part of the checks (``x4_lp.rst``), so its cell count is the flow's and its DRC the router's,
-and L2 is a whole sign-off from a fresh build. Their global routing ended with 9 and 20 edges
+L2 is a whole sign-off from a fresh build, and L3 is the release run of release 1.4 from a
+clean clone, which gave L2's routed DEF (22e1422e) again. Their global routing ended with 9 and 20 edges
 over the derated capacity, each with free tracks.
 Cell area is the sign-off command's standard-cell area of the routed block, and placed cells its
 count of the routed block's instances from S1 on.
@@ -346,7 +358,8 @@ Records
 * ``views.rst``: the hand-off views, their read-back and its failure on a damaged LEF, and the
   sensor timing in the router's timer.
 * ``release.rst``: S6, the release run of release 1.0, E5, the release run of release 1.1,
-  X6, the release run of release 1.2, and G4, the release run of release 1.3, each with the
+  X6, the release run of release 1.2, G4, the release run of release 1.3, and L3, the release run
+  of release 1.4, each with the
   release bars (``signoff_x4_1300.txt`` holds G4's summary of the speed grade).
 * ``x4.rst``: X1 to X5, the four-engine derivative's trial synthesis, placement, first full pass,
   sign-off, clock rebalancing and reload fix, with its placed and routed pictures (``place_x4.png``, ``route_x4.png``).
