@@ -461,3 +461,6 @@ include x4_1300/x4_1300.mk
 
 # The four-engine derivative's low-power revision
 include x4_lp/x4_lp.mk
+
+# Spare-cell base of the revision
+include x4_lp_spare/x4_lp_spare.mk

@@ -174,9 +174,12 @@ def main():
     missing = [flop[1] for flop_list in chains.values() for flop in flop_list if flop[1] not in cells]
     if missing:
         fail(f"{len(missing)} chained flops are not in the netlist, first {missing[0]}")
-    scan_cells = sum(1 for cell in cells.values() if cell.startswith("SDFH"))
+    # Count spare flops apart, since they are on no chain
+    scan_cells = sum(1 for name, cell in cells.items() if cell.startswith("SDFH") and not name.startswith("spare_"))
+    spare_flops = sum(1 for name, cell in cells.items() if cell.startswith("SDFH") and name.startswith("spare_"))
     chained = sum(len(flop_list) for flop_list in chains.values())
-    print(f"scan test: {len(cells)} cells, {scan_cells} scan flops, {chained} chained", flush=True)
+    print(f"scan test: {len(cells)} cells, {scan_cells} scan flops, {chained} chained, {spare_flops} spare flops",
+          flush=True)
     if scan_cells != chained:
         fail(f"{scan_cells - chained} scan flops are not on a chain")
 
