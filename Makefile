@@ -462,5 +462,6 @@ include x4_1300/x4_1300.mk
 # The four-engine derivative's low-power revision
 include x4_lp/x4_lp.mk
 
-# Spare-cell base of the revision
+# Spare-cell base of the revision, and ECO 2 on it
 include x4_lp_spare/x4_lp_spare.mk
+include eco/eco2/eco2.mk
