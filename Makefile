@@ -443,11 +443,13 @@ signoff:
 	$(MAKE) x4-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || failed=$$((failed + 1)); \
 	$(MAKE) x4_1300-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || failed=$$((failed + 1)); \
 	$(MAKE) x4_lp-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || failed=$$((failed + 1)); \
+	$(MAKE) x4_lp_spare-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || failed=$$((failed + 1)); \
+	$(MAKE) eco2-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || failed=$$((failed + 1)); \
 	echo "signoff target: $$failed check(s) failed"; \
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(X4_BUILD) $(X13_BUILD) $(XLP_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(X4_BUILD) $(X13_BUILD) $(XLP_BUILD) $(XLS_BUILD) $(XE2_BUILD) build/$(XE2_SYNTH)
 
 # ECO stages on the released database
 include eco/eco.mk

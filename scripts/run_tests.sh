@@ -107,13 +107,61 @@ lp_steps() {
   step "revision: abstract" make x4_lp-lef
   echo "revision: $passed passed, $failed failed"
 }
+# Spare-cell base of the revision and ECO 2 on it, on the derivative's eight threads after its steps
+spare_steps() {
+  local base=build/csi_engine_x4_lp_spare
+  local eco2=build/csi_engine_x4_lp_eco2
+  local variant="x4/flow/settings.tcl x4_lp/flow/settings.tcl x4_lp_spare/flow/settings.tcl"
+  passed=0
+  failed=0
+  step "spare-cell base: patched copy" make x4_lp_spare-src
+  step "spare-cell base: lock, design and bench" signoff run -j 4 signoff/csi_engine_x4_lp_spare.toml \
+    --only lock,design,bench --out build/signoff/csi_engine_x4_lp_spare.ci
+  step "spare-cell base: synthesis" make x4_lp_spare-synth
+  step "spare-cell base: floorplan, placement and spares" make x4_lp_spare-place
+  step "spare-cell base: early sign-off" signoff run -j 4 signoff/csi_engine_x4_lp_spare.toml \
+    --early $base/3_place.def --out build/signoff/csi_engine_x4_lp_spare.early
+  step "spare-cell base: floorplan check" make x4_lp_spare-check
+  step "spare-cell base: routing" make x4_lp_spare-route
+  step "spare-cell base: routed floorplan check" make x4_lp_spare-routed-check
+  step "spare-cell base: spares placed, tied and within reach" make x4_lp_spare-spare-check
+  step "spare-cell base: routed DEF keeps its release 1.5 hash" make x4_lp_spare-released-check
+  step "spare-cell base: layout check" python3 scripts/check_layout.py $base/reports/6_final_checks.txt \
+    --pending signoff/pending --name csi_engine_x4_lp_spare
+  step "spare-cell base: IR feed points match the routed straps" bash -c "python3 scripts/power_sources.py \
+    $base/6_final.def $base/power_sources.toml && cmp $base/power_sources.toml signoff/csi_engine_x4_lp_power.toml"
+  step "spare-cell base: abstract" make x4_lp_spare-lef
+  step "spare-cell base: spare check fails on broken copies" env FLOW_VARIANT="$variant" \
+    SPARES_DEF=$base/3_place.def SPARES_LIST=$base/spares.txt SPARES_CHAINS=$base/scan_chains.txt \
+    python3 -m pytest -q -p no:cacheprovider tests/spares/test_check_spares.py
+  step "ECO 2: patched copy" make eco2-src
+  step "ECO 2: reference model of the copy" python3 -m pytest -q $eco2/src/model
+  step "ECO 2: lock, design and bench" signoff run -j 4 signoff/csi_engine_x4_lp_eco2.toml \
+    --only lock,design,bench --out build/signoff/csi_engine_x4_lp_eco2.ci
+  step "ECO 2: bench kills every saturation mutant" make eco2-mutants
+  step "ECO 2: ECO stage on the base's routed database" make eco2-final
+  step "ECO 2: routed DEF keeps its release 1.5 hash" make eco2-released-check
+  step "ECO 2: layout check" python3 scripts/check_layout.py $eco2/reports/6_final_checks.txt \
+    --pending signoff/pending --name csi_engine_x4_lp_eco2
+  step "ECO 2: frozen against the base" signoff run -j 4 signoff/csi_engine_x4_lp_eco2.toml --only frozen \
+    --out build/signoff/csi_engine_x4_lp_eco2.frozen
+  step "ECO 2: masks changed only on M2 to M5 and V1 to V4" make eco2-mask-check
+  step "ECO 2: spares used and left" make eco2-spare-check
+  step "ECO 2: abstract" make eco2-lef
+  step "ECO 2: mask comparison fails on a moved M6 shape" env MASKS_GDS=$eco2/6_final.gds \
+    python3 -m pytest -q -p no:cacheprovider tests/masks
+  step "ECO 2: spare usage fails on a moved cell" env SPARES_DEF=$base/6_final.def SPARES_LIST=$base/spares.txt \
+    python3 -m pytest -q -p no:cacheprovider tests/spares/test_spare_usage.py
+  echo "spare-cell base and ECO 2: $passed passed, $failed failed"
+}
 mkdir -p build
 x13_log=build/speed_grade_tests.log
 lp_log=build/revision_tests.log
 { x13_steps > $x13_log 2>&1; lp_steps > $lp_log 2>&1; } &
 x13_pid=$!
 x4_log=build/derivative_tests.log
-x4_steps > $x4_log 2>&1 &
+spare_log=build/spare_tests.log
+{ x4_steps > $x4_log 2>&1; spare_steps > $spare_log 2>&1; } &
 x4_pid=$!
 step "lock, design, bench, coverage and mutants" signoff run -j $threads signoff/csi_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/csi_engine.ci
 step "synthesis" make synth
@@ -149,7 +197,7 @@ step "ECO scan shift" make eco-scan-shift
 step "ECO alarm latency and four-state reset" make eco-sims
 
 # Join the derivative's steps
-echo "=== waiting for the derivative's steps"
+echo "=== waiting for the derivative's, the spare-cell base's and ECO 2's steps"
 wait $x4_pid || true
 cat $x4_log
 if x4_counts=$(grep -E '^derivative: [0-9]+ passed, [0-9]+ failed$' $x4_log | tail -n 1); then
@@ -157,6 +205,15 @@ if x4_counts=$(grep -E '^derivative: [0-9]+ passed, [0-9]+ failed$' $x4_log | ta
   failed=$((failed + $(echo "$x4_counts" | awk '{print $4}')))
 else
   echo "=== the derivative's steps ended without their counts"
+  failed=$((failed + 1))
+fi
+
+cat $spare_log
+if spare_counts=$(grep -E '^spare-cell base and ECO 2: [0-9]+ passed, [0-9]+ failed$' $spare_log | tail -n 1); then
+  passed=$((passed + $(echo "$spare_counts" | awk '{print $6}')))
+  failed=$((failed + $(echo "$spare_counts" | awk '{print $8}')))
+else
+  echo "=== the spare-cell base's steps ended without their counts"
   failed=$((failed + 1))
 fi
 
@@ -181,6 +238,8 @@ else
 fi
 step "speed grade: abstract and M9 straps equal release 1.2's" make x4_1300-abstract-check
 step "revision: abstract and M9 straps equal release 1.2's" make x4_lp-abstract-check
+step "spare-cell base: abstract and M9 straps equal release 1.2's" make x4_lp_spare-abstract-check
+step "ECO 2: abstract and M9 straps equal release 1.2's" make eco2-abstract-check
 step "revision: gate check fails on broken copies and on release 1.2" env \
   SRAM_GATES_DEF=build/csi_engine_x4_lp/3_place.def SRAM_GATES_UNGATED_DEF=build/csi_engine_x4/6_final.def \
   python3 -m pytest -q -p no:cacheprovider tests/gates

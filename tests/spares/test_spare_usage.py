@@ -1,9 +1,10 @@
-# Spare usage on synthetic spare clusters
+# Spare usage on a DEF's own spare clusters or on synthetic ones
 
 import os
 import re
 import subprocess
 import sys
+from collections import Counter
 from pathlib import Path
 
 import pytest
@@ -47,6 +48,38 @@ def source_def():
     return Path(path)
 
 
+def spare_list():
+    """The list named by SPARES_LIST, which a DEF with spares of its own needs"""
+    path = os.environ.get("SPARES_LIST")
+    if not path:
+        pytest.fail("SPARES_DEF already holds spares, so SPARES_LIST must name their list, "
+                    "e.g. SPARES_LIST=build/csi_engine_x4_lp_spare/spares.txt")
+    if not Path(path).is_file():
+        pytest.fail(f"SPARES_LIST={path}: no such file")
+    return Path(path)
+
+
+def count_spares(path):
+    """Spare components in the DEF's COMPONENTS section"""
+    count = 0
+    inside = False
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith("COMPONENTS "):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("- spare_"):
+                count += 1
+    return count
+
+
+def read_list(path):
+    """Cluster, region and role of every listed spare"""
+    rows = [line.split() for line in path.read_text().splitlines()[1:] if line.strip()]
+    return {name: (cluster, region, name[len(f"spare_{cluster}_"):]) for cluster, region, name, *_ in rows}
+
+
 def bump_count(lines, section, added):
     for index, line in enumerate(lines):
         words = line.split()
@@ -74,6 +107,18 @@ def connect(lines, index, instance, pin):
     """Add a connection right after the net's name on its statement line."""
     head, name, rest = re.match(r"(\s*- )(\S+)(.*)", lines[index]).groups()
     lines[index] = f"{head}{name} ( {instance} {pin} ){rest}"
+
+
+def disconnect(lines, index, instance, pin):
+    """Remove a connection from a net statement, whose connections can run over several lines."""
+    connection = re.compile(rf" *\( {re.escape(instance)} {re.escape(pin)} \)")
+    for line_index in range(index, len(lines)):
+        if connection.search(lines[line_index]):
+            lines[line_index] = connection.sub("", lines[line_index], count=1)
+            return
+        if "+" in lines[line_index].split() or lines[line_index].rstrip().endswith(";"):
+            break
+    pytest.fail(f"no connection {instance} {pin} on the net at line {index + 1}")
 
 
 def add_spares(source, folder):
@@ -127,13 +172,27 @@ def table_row(lines, title, key):
 
 @pytest.fixture(scope="module")
 def spare_base(tmp_path_factory):
-    return add_spares(source_def(), tmp_path_factory.mktemp("spares"))
+    """Base DEF and spare list: the DEF's own spares where it has them, else synthetic clusters in a copy"""
+    source = source_def()
+    found = count_spares(source)
+    if found:
+        listing = spare_list()
+        print(f"{found} spares already in {source}, listed in {listing}", flush=True)
+        return source, listing
+    return add_spares(source, tmp_path_factory.mktemp("spares"))
+
+
+def rewired_spare(spares):
+    """A listed NAND2 spare, in the channel where the list has one there"""
+    nand2 = [name for name, (_, _, role) in spares.items() if role == "nand2"]
+    assert nand2, "the spare list has no nand2"
+    return next((name for name in nand2 if spares[name][1] == "channel"), nand2[0])
 
 
 def test_base_against_itself_uses_none(spare_base, tmp_path):
     base, spares = spare_base
     status, lines = run(base, base, spares, tmp_path / "used.txt")
-    count = len(REGIONS) * len(ROLES)
+    count = len(read_list(spares))
     assert status == 0 and lines[-1] == f"spare usage: PASS: 0 of {count} spares used, {count} left", lines[-3:]
     assert table_row(lines, "by type", "all") == [count, 0, count]
     assert not any("already off" in line for line in lines)
@@ -142,28 +201,34 @@ def test_base_against_itself_uses_none(spare_base, tmp_path):
 
 def test_rewired_spare_is_used(spare_base, tmp_path):
     base, spares = spare_base
+    listed = read_list(spares)
+    name = rewired_spare(listed)
+    cluster, region, _ = listed[name]
     lines = base.read_text().splitlines()
 
     # Move one input off the tie net and connect the output
-    tie_index, _ = net_line(lines, lambda words: words[1] == "spare_c001_tie")
-    lines[tie_index] = lines[tie_index].replace(" ( spare_c001_nand2 B )", "")
+    tie_index, _ = net_line(lines, lambda words: words[1] == f"spare_{cluster}_tie")
+    disconnect(lines, tie_index, name, "B")
     source_index, source = net_line(lines, lambda words: not words[1].startswith("spare_") and "PIN" not in words)
-    connect(lines, source_index, "spare_c001_nand2", "B")
+    connect(lines, source_index, name, "B")
     load_index, load = net_line(lines, lambda words: not words[1].startswith("spare_") and words[1] != source
                                 and "PIN" not in words)
-    connect(lines, load_index, "spare_c001_nand2", "Y")
+    connect(lines, load_index, name, "Y")
     eco = tmp_path / "eco.def"
     eco.write_text("\n".join(lines) + "\n")
 
     status, output = run(base, eco, spares, tmp_path / "used.txt")
-    count = len(REGIONS) * len(ROLES)
+    count = len(listed)
+    by_role = Counter(role for _, _, role in listed.values())
+    by_region = Counter(where for _, where, _ in listed.values())
+    other_region = next(where for where in REGIONS if by_region[where] and where != region)
     assert status == 0 and output[-1] == f"spare usage: PASS: 1 of {count} spares used, {count - 1} left"
-    assert f"spare usage: used spare_c001_nand2 (nand2, channel): Y drives {load}; B on {source}" in output
-    assert table_row(output, "by type", "nand2") == [len(REGIONS), 1, len(REGIONS) - 1]
-    assert table_row(output, "by type", "nor2") == [len(REGIONS), 0, len(REGIONS)]
-    assert table_row(output, "by region", "channel") == [len(ROLES), 1, len(ROLES) - 1]
-    assert table_row(output, "by region", "tile") == [len(ROLES), 0, len(ROLES)]
-    assert (tmp_path / "used.txt").read_text() == "spare_c001_nand2\n"
+    assert f"spare usage: used {name} (nand2, {region}): Y drives {load}; B on {source}" in output
+    assert table_row(output, "by type", "nand2") == [by_role["nand2"], 1, by_role["nand2"] - 1]
+    assert table_row(output, "by type", "nor2") == [by_role["nor2"], 0, by_role["nor2"]]
+    assert table_row(output, "by region", region) == [by_region[region], 1, by_region[region] - 1]
+    assert table_row(output, "by region", other_region) == [by_region[other_region], 0, by_region[other_region]]
+    assert (tmp_path / "used.txt").read_text() == f"{name}\n"
 
 
 def test_moved_component_fails(spare_base, tmp_path):
