@@ -541,3 +541,97 @@ revision runs*.
        reset, and in scan shift.
      - ``make x4_lp-gate-bench`` (four runs) and ``make x4_lp-gate-mutants`` (19 mutants, each
        enable held at 1 or 0 and each test enable at 0, all killed).
+
+Spare-cell base and ECO 2
+=========================
+
+The plans of ``csi_engine_x4_lp_spare`` and ``csi_engine_x4_lp_eco2`` were checked against the
+kit's cells, release 1.2's bench and the revision's routed layout before any design work. Rows
+Y1 to Y5 are the cases found on the plan, and Y6 to Y8 those found in the work. Runs B1, B2 and
+C1 to C6 are in *Spare-cell base and ECO 2 runs*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - Y1
+     - Release 1.2's bench tests the wrap that ECO 2 removes. The ring case's full-count
+       section sends 38 rounds of 7 triggers that find no CPU (267 reports sent, 266 omitted)
+       and polls STATUS3 for 0x0A0B, and its later polls expect wrapped values too, so with
+       saturation the poll fails after 200 reads.
+     - Critical
+     - Patch ``90-bench.patch`` takes the ring case's STATUS3 values from the model, which
+       saturates (0xFFFF for both sections), and adds the case ``report_counts``: 315 reports,
+       264 of them omitted, with STATUS3 read before, at and after both saturations (0x0000,
+       0xD6FE, 0xD6FF, 0xFEFF, 0xFFFF, 0xFFFF) and after a core reset with an omitted report
+       sent 34 cycles after the release (0x0101, then 0x0203).
+     - Sign-off bench on the patched copy (12 of 12 runs); ``report_counts`` on a copy with the
+       wrapping RTL fails (``register 13 reads fe27, expected feff``), and 35 mutants of the
+       new RTL lines all fail it.
+   * - Y2
+     - Spares set ``dont_touch`` in the base keep the flag in the database that the ECO reads,
+       and the database refuses to connect or disconnect a pin of a ``dont_touch`` instance.
+     - Major
+     - The edit stage checks that each spare it uses is ``dont_touch`` in the base, clears the
+       flag before rewiring it, and would set it on any gate that the change frees (none in
+       ECO 2). The final stage sets it again on the 1,864 spare gates left free.
+     - ECO stage log (``eco: 8 spares used, 4 pins moved, 0 gates freed``); sign-off's
+       ``frozen`` check on the ECO.
+   * - Y3
+     - A plain spare flop (``DFFHQNx1``) fails the floorplan checks' rule against plain flops
+       that have a scan twin.
+     - Major
+     - The spare flop is ``SDFHx1`` with D, SI and SE tied, in no chain, counted apart from
+       the chains by the scan shift test.
+     - ``make x4_lp_spare-check`` (floorplan checks) and ``scripts/check_spares.py``, whose
+       test fails a copy with a spare flop in a chain; shift simulation through all 16 chains.
+   * - Y4
+     - The kit has no 2:1 mux cell, and a small cluster cannot hold one counter's compare and
+       enable: with QN-only flops "count = 255" is a NOR of eight QN bits, and the new enable
+       is the old one AND NOT that.
+     - Major
+     - Each cluster holds two NOR4, a NAND4, NAND2, NOR2, AND2, OR2, AOI22, OAI22, AO22, XOR2,
+       XNOR2, two inverters, two buffers, a hold buffer and the flop, in RVT cells with no
+       ``xp33``, so one counter's change fits in one cluster. ECO 2 still takes each counter's
+       enable gate from a second cluster, beside the enable's sinks, for timing (Y6).
+     - ``scripts/check_spares.py`` (mix of every cluster); ECO 2's mapping report.
+   * - Y5
+     - A plain 20 um grid keeps only two sites inside each side's bank block, so a channel
+       register beside bank row 2 (about 24.3, 124.7 um) is about 40 um from its nearest
+       spare, and more than 1,000 bank request and output registers are over 22 um from one.
+     - Major
+     - One cluster in each tile whose rows are half free, denser clusters over the scheduler,
+       pick, formatter and ring node, and a cluster at the farthest register until all are
+       within 20 um, which puts 21 clusters in the gaps between banks and at the channels'
+       ends. Worst register 20.0 um, 95th percentile 16.1 um.
+     - ``scripts/check_spares.py`` on the placed and the routed base (limit 25 um); its test
+       fails a copy with the clusters near one register removed (1,021 registers over 25 um).
+   * - Y6
+     - Found in C1 to C4: the first mappings put every gate in the clusters nearest the
+       counters, or put weak NOR4 and AOI22 cells at the ends of 50 to 100 um wires. Setup
+       missed by 19 to 614 ps on the counters' own paths.
+     - Major
+     - Full is built beside the counter's bits and the enable gate beside the enable's sinks,
+       so that only the AND2x2's output crosses the distance, and a low enable cut takes an
+       OR2x2 of full, with no added inverter. C5: +141.6 ps through the new gates, +6.4 ps
+       overall as in the base.
+     - ECO stage timing report on extracted wires; sign-off's ``slack`` in C6.
+   * - Y7
+     - Found in the work: the sign-off command takes at most 12 bench runs, and release 1.2's
+       bench has 12, so a new case cannot have a run of its own.
+     - Minor
+     - ``report_counts`` runs after the ring case in the same run (``+test=ring
+       +next=report_counts``), after both resets and a reset of the bench's state. The bench
+       now fails a run whose script cannot be read.
+     - Sign-off bench on the patched copy.
+   * - Y8
+     - Found in the work: the scan shift test required every scan flop to be on a chain, so
+       the 104 spare flops failed it.
+     - Minor
+     - The test counts spare flops apart.
+     - ``make x4_lp_spare-scan-shift``.

@@ -768,6 +768,85 @@ in eleven steps and copies them into ``build/csi_engine_x4_lp/handoff`` under th
 x4_lp-abstract-check`` compares the LEF's outline and every pin shape, and the routed M9
 straps, with release 1.2's.
 
+Spare-cell base and ECO 2
+=========================
+
+``csi_engine_x4_lp_spare`` (release 1.5) is the low-power revision laid out again with spare
+cells, and ``csi_engine_x4_lp_eco2`` (release 1.5) is that base with the STATUS3 counters made
+to saturate in metal alone. Both replace ``csi_engine_x4`` at the chip as the revision does: the
+cell name, the ports, the outline, every pin's layer and rectangle, the M9 straps, the bumps,
+the constraints and the sensor stay as in release 1.2, and each level's LEF equals release
+1.2's. The base's figures come from run B2 (routed DEF 4e8593ae) and the ECO's from run C6
+(routed DEF 753907ec).
+
+Function
+--------
+
+The base behaves as the revision does. In ECO 2, STATUS3's two counts stop at 255 in place of
+wrapping at 256 (``doc/interface.rst``, the register map): reports sent counts every report
+whose word 1 has transferred until it reads 0xFF, and reports omitted counts the omitted ones
+on its own until it reads 0xFF. Software that took differences of wrapped counts must read a
+count of 0xFF as "255 or more". Nothing else changes at the ports.
+
+Spare map
+---------
+
+The base holds 104 clusters of 19 cells (two NOR4, NAND4, NAND2, NOR2, AND2, OR2, AOI22,
+OAI22, AO22, XOR2, XNOR2, two inverters, two buffers, a hold buffer, a scan flop and a tie
+cell, all RVT), 1,976 cells in all. Every register lies within 20.0 um of a cluster (95% within
+16.1 um). ``build/csi_engine_x4_lp_spare/spares.txt`` lists every spare with its cluster, region,
+master and place, and ``runs/spares_x4_lp_spare.png`` shows them on the placed base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Region
+     - Clusters
+     - Where
+   * - Tile
+     - 74
+     - one in each 20 x 20 um tile whose rows are at least half free
+   * - Scheduler, pick, formatter, ring node
+     - 5, 1, 1, 2
+     - over each module's registers, one for each 400
+   * - Channel
+     - 21
+     - at registers still over 20 um from a cluster, in the gaps between banks and at the
+       pin channels' ends
+
+To use a spare in a later ECO, clear ``dont_touch`` on it in the base's database, take its
+inputs off the cluster's tie net ``spare_cNNN_tie`` and connect them and its output, as
+``eco/eco2/flow/edit.tcl`` does. Unused inputs of a gate stay on the tie net, which is low,
+so a NAND or AND that needs fewer inputs takes a net twice. The spare flop is clocked already,
+from a leaf of ``clk`` (``clk_ring`` in two clusters beside the ring node), so it needs no tree
+work; its scan pins are tied, so a flop that must be in a chain needs rewiring of the chain as
+well. A gate whose outputs an ECO leaves with no load is disconnected and set ``dont_touch`` as
+a new spare.
+
+Figures
+-------
+
+Both levels draw 71.9 mW on the workload at TT and are signed off at 143.9 mW for the chip's IR
+analysis, with a drop of 0.99% on ``VDD`` and 1.06% on ``VSS`` and 0.70% and 0.80% at the
+sensor's pins. The ``clk`` insertion over every flop, SRAM and the sensor pin is 238.0 to 264.6
+ps at SS (late at most 283.7 ps, skew 25.6 ps) and 150.1 to 178.8 ps at FF, 2.7 ps earlier in
+the mean than the revision's, and the sensor interface's worst hold margin is 17.2 ps at FF
+(``runs/clock_report_x4_lp_spare.txt``, ``runs/timing_x4_lp_spare.txt``). ECO 2 leaves the clock
+tree and every pin as the base has them, so its interface timing is the base's; take its Liberty
+and SPEF for the counters' paths. ``make x4_lp_spare-handoff`` and ``make eco2-handoff`` write the
+views under each level's name into ``build/csi_engine_x4_lp_spare/handoff`` and
+``build/csi_engine_x4_lp_eco2/handoff``, and ``make x4_lp_spare-abstract-check`` and ``make
+eco2-abstract-check`` compare each LEF and the M9 straps with release 1.2's.
+
+ECO 2's masks
+-------------
+
+ECO 2 uses eight spares (two NOR4, an AND2 and an OR2 for each counter) and moves four pins.
+Its merged layout differs from the base's on M2, M3, M4, M5 and V1 to V4 only
+(``scripts/compare_masks.py``, ``make eco2-mask-check``). A spin of the base to ECO 2 needs new
+masks for those eight layers and keeps every other mask: the base layers, M1, V0, and V5 to M9.
+
 Estimates
 =========
 

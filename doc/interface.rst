@@ -607,8 +607,8 @@ when written.
      - 0x0000
      - read
    * - 0x13
-     - STATUS3
-     - [7:0] reports sent, [15:8] reports omitted
+     - STATUS3 (changed in release 1.5)
+     - [7:0] reports sent, [15:8] reports omitted, each saturating at 255
      - 0x0000
      - read
    * - 0x14, 0x15
@@ -636,8 +636,11 @@ The reset value of a read-only register is what it reads after a core reset.
 HALF_BUSY[h] is 1 while any accepted job that uses half ``h`` has neither finished
 nor been cancelled. The drop and reject counters saturate at 255. Reports sent
 counts every report whose word 1 has transferred, omitted reports included, and
-reports omitted counts those sent as omitted. Both wrap at 256. The status fields are
-cleared by a core reset only.
+reports omitted counts those sent as omitted. From release 1.5 (ECO 2, level
+``csi_engine_x4_lp_eco2``) both saturate at 255, as the drop and reject counters do, and
+each stops on its own, so reports sent can read 0xFF while reports omitted still counts. In
+earlier releases and levels both wrap at 256. The status fields are cleared by a core reset
+only.
 
 ENGINE_SPAN is the sum over engines of the cycles from the engine's first read
 issue to its last, both included, since the last core reset. UNITS_DONE is the

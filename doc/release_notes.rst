@@ -2,6 +2,100 @@
 Batura-CSI release notes
 ==========================
 
+Release 1.5
+===========
+
+Release 1.5 is not made yet: its levels are built and signed off, and its release run has not
+been run. It adds two levels of the low-power revision, each a drop-in replacement for
+``csi_engine_x4`` with release 1.2's cell name, ports, outline, pins, M9 straps, bumps and
+constraints:
+
+* ``csi_engine_x4_lp_spare``, the revision laid out again with 104 clusters of spare cells, as
+  the base that goes to the fab (run B2, routed DEF 4e8593ae, ``x4_lp_spare/released_def.sha256``);
+* ``csi_engine_x4_lp_eco2``, that base with one functional change in metal alone: the STATUS3
+  counters saturate at 255 in place of wrapping (run C6, routed DEF 753907ec,
+  ``eco/eco2/released_def.sha256``).
+
+Releases 1.0 to 1.4 are unchanged in it, and their routed DEFs keep the hashes 592ff5fb,
+be9029bb, db84a718, fa6dbddd and 22e1422e.
+
+Changes from 1.4
+----------------
+
+* The spare-cell base, with its specification (Spare-cell base), its integration notes and spare
+  map, its review rows (Y1 to Y8) and its sign-off configuration and locked limits
+  (``signoff/csi_engine_x4_lp_spare.toml``). The spare stage (``x4_lp_spare/flow/spares.tcl``)
+  runs inside placement after scan stitching; ``scripts/check_spares.py`` checks the spares'
+  mix, keep-outs, ties, chains and placement and every register's reach to a cluster.
+* ECO 2, with its RTL, model and bench patches (``eco/eco2/patches``), its specification (ECO 2),
+  its sign-off configuration, frozen table and locked limits
+  (``signoff/csi_engine_x4_lp_eco2.toml``), its mapping onto spares
+  (``scripts/eco_spare_map.py``), its edit, routing and final stages (``eco/eco2/flow``), the
+  splice of the rerouted nets (``scripts/eco_splice.py``), the layer comparison of the merged
+  layouts (``scripts/compare_masks.py``), the spare report (``scripts/spare_usage.py``) and its
+  saturation mutants (``eco/eco2/tests/saturation_mutants.py``).
+* STATUS3 in ECO 2: reports sent and reports omitted saturate at 255, each on its own
+  (Batura-CSI interface, the register map). The bench of ECO 2 expects the saturating values in
+  the ring case and adds the case ``report_counts``.
+* The scan shift test counts spare flops apart from the chains.
+
+Figures of the new levels, runs B2 and C6
+-----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Base (B2)
+     - ECO 2 (C6)
+   * - Sign-off
+     - SIGNOFF PASS, 28 checks
+     - 28 checks passed; ``frozen`` fails on ``layer/M1`` (``tool:`` row)
+   * - Setup, func SS; hold at FF
+     - +18.5 ps; +11.9 ps
+     - +18.6 ps; +11.9 ps
+   * - Power on the workload; for IR
+     - 71.9 mW; 143.9 mW
+     - 71.9 mW; 143.9 mW
+   * - Static IR drop; sensor pins
+     - VDD 0.99%, VSS 1.06%; 0.70% and 0.80%
+     - as the base
+   * - ``clk`` late insertion and skew at SS
+     - 283.7 and 25.6 ps
+     - as the base
+   * - Cells
+     - 85,106 synthesized, 99,159 routed, 1,976 of them spares
+     - 0 added, removed, moved or resized; 8 spares used
+   * - Register to nearest cluster
+     - worst 20.0 um, 95th percentile 16.1 um
+     - 
+   * - Nets rerouted; masks changed
+     - 
+     - 30; M2 to M5 and V1 to V4
+   * - SLVT share; utilization
+     - 8.2%; 62.9% routed
+     - 8.2%; 62.9% routed
+   * - Abstract against release 1.2
+     - outline, 273 pins with 346 shapes and 75 M9 straps equal
+     - outline, 273 pins with 346 shapes and 75 M9 straps equal
+
+Known limits
+------------
+
+* ECO 2's ``frozen`` check counts each VIA12 that the ECO lands on a cell pin as a change of
+  M1, though the M1 mask stays as the base's. The item is a ``tool:`` row of ``signoff/pending``,
+  the layer comparison of the merged layouts stands in, and ECO 2 is signed off as OPEN, so the
+  release bars fail at its level.
+* The release run of the seven levels has not been run.
+* The base holds 104 clusters and 1,976 spares, more than the 90 to 100 clusters and 1,500 cells
+  first estimated, because 74 tiles have half their rows free and each cluster holds 19 cells.
+* Two spare flops are clocked by ``clk_ring``, and the tree builder did not always hang a spare
+  flop on its nearest leaf (the farthest lies 33.2 um from its leaf buffer).
+* ECO 2's bench reads STATUS3 only between reports, its two counts never saturate on the same
+  report, and its new case runs after the ring case in one run.
+* Every limit of release 1.4 holds for both levels.
+
 Release 1.4
 ===========
 

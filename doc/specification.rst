@@ -1701,3 +1701,243 @@ Every column of L1 stays under 1.1% on both rails, and L2's under 1.12%, so no M
 was added. The grid,
 the bumps and the M9 mesh are release 1.2's, built by the speed grade's power script with no
 added spans.
+
+Spare-cell base
+===============
+
+``csi_engine_x4_lp_spare`` is the low-power revision laid out again with spare cells, as the
+base that goes to the fab. Its RTL, constraints, macro placement, pins and grid are the
+revision's, and it replaces ``csi_engine_x4`` at the chip as the revision does. A later
+functional change is then made by rewiring spares in metal alone, as ECO 2 does.
+
+Spare clusters
+--------------
+
+Spares come in clusters of 19 cells, two rows of 3.94 um, so that one counter's change fits in
+one cluster. The kit has no 2:1 mux, so an AO22 and an inverter stand in for one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Role
+     - Cell (RVT)
+     - Use in an ECO
+   * - ``nor4_0``, ``nor4_1``
+     - NOR4xp25
+     - "all ones" of eight QN bits, in two halves
+   * - ``nand4``, ``nand2``, ``nor2``, ``and2``, ``or2``
+     - NAND4xp25, NAND2xp5, NOR2xp67, AND2x2, OR2x2
+     - compares and enables
+   * - ``aoi22``, ``oai22``, ``ao22``
+     - AOI22xp5, OAI22xp5, AO22x1
+     - selects (AO22 with ``inv_0`` as a 2:1 mux)
+   * - ``xor2``, ``xnor2``
+     - XOR2xp5, XNOR2xp5
+     - parity and increments
+   * - ``inv_0``, ``inv_1``, ``buf_0``, ``buf_1``
+     - INVx1, BUFx2
+     - polarity and long wires
+   * - ``hold``
+     - HB1xp67
+     - hold repair
+   * - ``flop``
+     - SDFHx1
+     - a new state bit
+   * - ``tielo``
+     - TIELOx1
+     - ties every input of the cluster
+
+Every spare is named ``spare_cNNN_ROLE``. Every input, the flop's D, SI and SE included, is on
+the cluster's net ``spare_cNNN_tie``, driven by its own TIELO and never by a rail, and every
+output is open. The gates, the tie cells and the tie nets are ``dont_touch``, which the database
+keeps for the ECO that reads it. The flop is not, because the tree builder refuses a
+``dont_touch`` sink. It is a scan flop with its scan pins tied, since a plain ``DFFHQNx1`` fails
+the floorplan checks' rule against flops that have a scan twin, and it is in no chain. Its clock
+pin is joined before the tree is built to the root clock of the nearest register (``clk`` for
+102 clusters, ``clk_ring`` for two beside the ring node), and the tree builder then hangs it on a
+leaf of that clock, so an ECO can use it without touching the tree.
+
+Placement
+---------
+
+The spare stage (``x4_lp_spare/flow/spares.tcl``) runs inside placement, after global
+placement and scan stitching and before repair and legalization. It places each cluster on a
+free two-row span, clear of taps, the sensor's keep-out and the macro halos, nearest a target
+point, and holds it there (placement status FIRM), so that no later step moves it. The targets
+are set in three passes:
+
+#. One cluster in each 20 x 20 um tile whose rows are free over at least half its area, at
+   the free span nearest the tile's centre: 74 clusters. A plain tile grid leaves only two
+   sites inside each side's bank block, so a register in a pin channel beside bank row 2 (about
+   24.3, 124.7 um) would lie about 40 um from its nearest spare.
+#. Denser clusters over the scheduler (5), the reduction's pick (1), the formatter (1) and the
+   ring node (2), one for each 400 registers, at the centres of gravity of groups formed by
+   halving each module's registers along their longer side.
+#. A cluster at the farthest register, again and again, until every register is within 20 um
+   (Manhattan, cell centre to cluster centre): 21 clusters, which fall in the gaps between banks
+   beside the pin channels and at the channels' ends.
+
+That gives 104 clusters and 1,976 cells, 2.1% of the placed cells, and 192.6 um2 of cell
+area (0.4% of the core). The clusters are more than the 90 to 100 first estimated because 74
+tiles have half their rows free, and each holds 19 cells, where the estimate took about 16.
+The floorplan checks (``scripts/check_spares.py``) allow 25 um from any register to its nearest
+cluster. In the base the worst register lies 20.0 um from one
+(``u_snap_ingest.in_data[25]``, cluster c028), and 95% lie within 16.1 um.
+
+Cost
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Revision (L2)
+     - Base (B2)
+   * - Cells, placed
+     - 91,397
+     - 93,375
+   * - Cells, routed
+     - 96,924
+     - 99,159
+   * - Utilization, placed and routed
+     - 61.5% and 62.5%
+     - 61.9% and 62.9%
+   * - Standard-cell area
+     - 13,683 um2
+     - 13,886 um2
+   * - Setup at SS, func
+     - +6.0 ps
+     - +18.5 ps
+   * - Hold at FF, both modes
+     - +10.0 ps
+     - +11.9 ps
+   * - Workload power
+     - 71.6 mW
+     - 71.9 mW
+
+The spares leak and load their tie cells only, so the workload power rises by 0.3 mW. The
+setup figure moved because the placer's result moved, not because of the spares, which hold no
+timed path.
+
+ECO 2: saturating STATUS3 counters
+==================================
+
+``csi_engine_x4_lp_eco2`` is the spare-cell base with one functional change made in metal
+alone: the STATUS3 counters, reports sent and reports omitted, saturate at 255 as the drop and
+reject counters do, in place of wrapping at 256 (``doc/interface.rst``, the register map). It
+replaces ``csi_engine_x4`` at the chip as the base does.
+
+Patches
+-------
+
+The patches lie under ``eco/eco2/patches`` and are applied by make to a copy of the revision's
+sources, after the derivative's and the revision's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Patch
+     - Change and reason
+   * - ``80-rtl.patch``
+     - The scheduler's count of reports sent stops at 0xFF, and the count of reports omitted
+       stops at 0xFF on its own. This is the change itself.
+   * - ``85-model.patch``
+     - The model's STATUS3 counters saturate, with tests of the rule, so that the cases take
+       their expectations from it.
+   * - ``90-bench.patch``
+     - The ring case's full-count section expects 0xFFFF where it expected the wrapped 0x0A0B and
+       0x7483, and a new case, ``report_counts``, reads STATUS3 before, at and after both
+       saturations and after a core reset. It runs after the ring case in the same bench run,
+       since the bench may hold at most 12 runs.
+
+Mapping onto spares
+-------------------
+
+A counter that increments when its enable is set saturates when its enable is replaced by the
+enable and "not all ones". With QN-only flops, all ones is a NOR of the eight QN bits, two
+NOR4 and an AND2 in the kit. The ECO stage finds the change and its mapping by script
+(``scripts/eco_spare_map.py``):
+
+#. The patched RTL is synthesized with the block's settings. Every register that both netlists
+   share is compared, by name, on random states: 16 differ, the two counters' eight bits each.
+#. For each counter, every net in the base's fan-in of its bits is tried as the enable cut: its
+   sinks inside the cone are fed the net with full applied (AND not-full where the counter reads
+   the enable high, OR full where it reads it low), and the cut must give the patched
+   synthesis's next state at every register. Three cuts serve each counter. A low cut is taken,
+   because an OR2 of it and full adds one gate and no inverter.
+#. Full is built from the cluster nearest the counter's registers (NOR4, NOR4, AND2), and the
+   OR2 from the cluster nearest the cut's sinks, so that only full crosses the distance between
+   the counter and its enable.
+#. The edited netlist is simulated against the patched synthesis at all 19,457 registers on
+   8,192 random states, with each counter all ones in a quarter of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Counter
+     - Cut and its sinks
+     - Full (cluster)
+     - Enable gate (cluster)
+   * - reports sent
+     - ``_054010_`` at ``_121633_/A``, ``_121634_/A``, ``_141693_/A1``
+     - NOR4, NOR4, AND2 of c041
+     - OR2 of c082, 7.9 um from the sinks
+   * - reports omitted
+     - ``_053834_`` at ``rebuffer4995/A``
+     - NOR4, NOR4, AND2 of c081
+     - OR2 of c062, 8.1 um from the sink
+
+Eight spares are used and four pins move. No gate is freed, since every cut net keeps its
+driver's other loads.
+
+Edit and routing
+----------------
+
+The edit stage (``eco/eco2/flow/edit.tcl``) reads the base's routed database, clears
+``dont_touch`` on each spare that it uses before rewiring it (the database refuses to connect or
+disconnect a pin of a ``dont_touch`` instance), moves its inputs off the tie net, connects the
+moved pins and takes the wires off the 30 changed nets. A gate left with no load would be
+disconnected and set ``dont_touch`` as a spare, and a changed net with wiring above M5 stops the
+stage. No cell is added, removed, moved or resized.
+
+The router would move neighbours and clock trunks if it were let loose on the routed database.
+The route stage (``eco/eco2/flow/route.tcl``) therefore reads the edited DEF in a scratch
+session, turns every other net's wires into special wiring, which the router keeps and routes
+around, and routes only the 30 changed nets on M2 to M5. ``scripts/eco_splice.py`` splices
+their wiring into the edited DEF, and the final stage (``eco/eco2/flow/final.tcl``) reads it,
+sets ``dont_touch`` again on the free spares and checks wiring, rules, antennas and the
+layers of every changed net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Nets rerouted
+     - Why
+   * - 16
+     - QN nets of the two counters, which gain a NOR4 input
+   * - 2
+     - cut nets, which lose their sinks to the OR2 and gain its input
+   * - 8
+     - new nets of full, its halves and the new enables
+   * - 4
+     - tie nets of the clusters whose spares are used
+
+Changed masks
+-------------
+
+The ECO's merged layout differs from the base's only on M2, M3, M4, M5 and V1 to V4
+(``scripts/compare_masks.py``). M1 keeps its mask: the ECO's VIA12s add nine M1 enclosures, and
+each lies inside a pin's M1 shape, so the merged M1 area is unchanged. M6 to M9, V0 and V5 to
+V8, the cells and the fill are the base's. A spin of the base needs the eight masks of those
+layers and no other.
+
+The sign-off command's ``frozen`` check, whose layers hold M1, counts each new VIA12 on a pin
+as an M1 change, although the M1 mask is unchanged. No metal-only change can reach a spare's
+pins without new VIA12s, so the item stands as a ``tool:`` row of ``signoff/pending``, with the
+layer comparison of the merged layouts in its place. ECO 2 is therefore signed off as OPEN on
+that one item.

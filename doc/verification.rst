@@ -460,3 +460,87 @@ The SRAM gate check, ``scripts/check_sram_gates.py``, has a test of its own, ``t
 It passes the revision's placed DEF and fails on release 1.2's routed DEF (all 32 SRAMs on
 ``clock_macro`` buffers) and on copies with two SRAMs on one gate, an SRAM on a buffer, and a
 gate's enable tied to a ``TIEHI`` cell.
+
+Spare-cell base and ECO 2
+=========================
+
+The spare-cell base has the revision's RTL and bench, so it runs release 1.2's bench and cases
+unchanged. In run B2 the design, bench, coverage, mutants and gatesim checks pass: 12 runs pass
+on the RTL and on both netlists, coverage reaches 99.7% of lines (1,793 of 1,798) and of
+branches (797 of 799), and the mutants check catches 28 of 30 and 19 of 20, as in the revision.
+The clock gate bench and the alarm latency and four-state reset simulations pass on its RTL.
+The spares hold no timed path and no chain, and the equivalence checks pass with them in the
+netlist (the spare flops are constant registers that no output reads).
+
+ECO 2's bench
+-------------
+
+ECO 2 changes a rule that release 1.2's bench tests, so it is signed off on its own copy of
+the bench (``eco/eco2/patches/90-bench.patch``), as ECO 1 was. The model's counters saturate
+(``85-model.patch``, with six new model tests, 78 in all), and the cases take STATUS3 from it.
+
+.. list-table:: STATUS3 reads of the case ``report_counts``
+   :header-rows: 1
+
+   * - When
+     - Sent, omitted so far
+     - STATUS3
+   * - after power-up
+     - 0, 0
+     - 0x0000
+   * - sent count one below full
+     - 254, 214
+     - 0xD6FE
+   * - sent count full
+     - 255, 214
+     - 0xD6FF
+   * - sent count full, omitted one below
+     - 295, 254
+     - 0xFEFF
+   * - omitted count full
+     - 296, 255
+     - 0xFFFF
+   * - both full, 16 reports later
+     - 312, 263
+     - 0xFFFF
+   * - after a core reset, an omitted trigger held through the release
+     - 1, 1
+     - 0x0101
+   * - one more of each kind
+     - 3, 2
+     - 0x0203
+
+Each read is a poll for the model's value and a second read 64 cycles later. The report
+after the core reset leaves 34 cycles after the reset is released, as early as the block takes
+a descriptor. The case runs after the ring case in the same run (``+test=ring
++next=report_counts``), because the sign-off command takes at most 12 runs; the bench resets the
+block and its own state between the two, and fails a run whose script cannot be read.
+
+On a copy with the wrapping RTL (``80-rtl.patch`` left out) the case fails (``register 13 reads
+fe27, expected feff under mask ffff after 200 reads``), and so does the ring run. ``make
+eco2-mutants`` (``eco/eco2/tests/saturation_mutants.py``) runs the case on 37 copies of the RTL,
+each with one line of the saturation logic changed: each compare inverted or stuck, each bit of
+both limits flipped, the omitted flag inverted or stuck, the AND inverted, stuck or made an OR,
+each reset lost or set to 0xFF and each step changed. It requires the unchanged copy to pass
+and every copy to end in the bench's own failure; all 37 are killed in about 26 s. The sign-off
+command's draw of mutants held none in the new lines, which is why the project has this test.
+
+Weaknesses remain. STATUS3 is read only when no report is in flight, so a wrong value in
+between is not seen, and the two counts never reach 255 on the same report. The case's computed
+reports use no engine; fully computed reports with both counts full are covered only by the
+ring case's section that fills the report buffer. The second case of the ring run starts with
+the first case's SRAM contents.
+
+Spare and mask checks
+---------------------
+
+``scripts/check_spares.py`` has a test of its own (``tests/spares/test_check_spares.py``). The
+base passes, and each rule fails on a broken copy: a spare in the sensor keep-out or a macro
+halo, a spare output connected, an input off its tie net or on another cluster's, a flop's
+clock tied, a spare flop in a chain, the clusters near one register removed (1,021 registers
+over 25 um), a spare moved 10 um, resized, renamed to ``xp33``, missing or unlisted.
+``scripts/compare_masks.py`` passes a layout against itself and a copy with one M2 shape moved,
+naming M2, and fails a copy with one M6 shape moved (``tests/masks``). ``scripts/spare_usage.py``
+finds no spare used in the base against itself and one in a copy that rewires one, and fails on
+a moved cell (``tests/spares/test_spare_usage.py``). The scan shift test counts the 104 spare
+flops apart and shifts through all 16 chains of the base and of the ECO.

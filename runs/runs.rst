@@ -318,6 +318,94 @@ specification's clock uncertainty. Area is the standard-cell area of the placed 
      - 0
      - 96,924
      - 13,682.8
+   * - B1
+     - 8e1382e
+     - spare-cell base, first layout with 104 spare clusters
+     - 4
+     - +18.5
+     - 0
+     - +11.9 ps
+     - none
+     - 0
+     - 99,159
+     - 13,886
+   * - B2
+     - 8e1382e
+     - spare-cell base, B1's layout signed off and recorded
+     - 4
+     - +18.5
+     - 0
+     - +11.9 ps
+     - none
+     - 0
+     - 99,159
+     - 13,886
+   * - C1
+     - before d997338
+     - ECO 2 stage, gates near the counter, AND into the enable
+     - 4
+     - -19.0
+     - -24.6
+     - +11.9 ps
+     - none
+     - 0
+     - 99,159
+     - 
+   * - C2
+     - before d997338
+     - ECO 2 stage, AOI22 on the enable's complement
+     - 4
+     - -269.6
+     - -2,335.9
+     - +11.9 ps
+     - none
+     - 0
+     - 99,159
+     - 
+   * - C3
+     - before d997338
+     - ECO 2 stage, NOR4 pair near the counter, AOI22 near the sinks
+     - 4
+     - -614.2
+     - -5,744.4
+     - +11.9 ps
+     - none
+     - 0
+     - 99,159
+     - 
+   * - C4
+     - before d997338
+     - ECO 2 stage, AND2 near the counter, NOR2 near the sinks
+     - 4
+     - -40.9
+     - -102.0
+     - +11.9 ps
+     - none
+     - 0
+     - 99,159
+     - 
+   * - C5
+     - d997338
+     - ECO 2 stage, OR2 on a low enable cut
+     - 4
+     - +6.4
+     - 0
+     - +11.9 ps
+     - none
+     - 0
+     - 99,159
+     - 
+   * - C6
+     - 14ae838
+     - ECO 2, C5's layout signed off and recorded; frozen open on M1 (tool)
+     - 4
+     - +18.6
+     - 0
+     - +11.9 ps
+     - none
+     - 0
+     - 99,159
+     - 13,886
 
 P1 and P2 ran on 05f86a7 with the configuration ring's RTL as it stood before its commit
 (48f4944), which changed it only in the register write of the report shapes. P3 likewise ran
@@ -341,6 +429,12 @@ only part of the checks (``x4_lp.rst``), so its cell count is the flow's and its
 L2 is a whole sign-off from a fresh build, and L3 is the release run of release 1.4 from a
 clean clone, which gave L2's routed DEF (22e1422e) again. Their global routing ended with 9 and 20 edges
 over the derated capacity, each with free tracks.
+B1 and B2 are the spare-cell base (``signoff/csi_engine_x4_lp_spare.toml``): B1 the first layout
+and its whole sign-off, which failed only on ``record``, and B2 its recorded sign-off. Its global
+routing ended with 13 edges over the derated capacity, each with free tracks. C1 to C5 are runs of
+ECO 2's stage on B2's routed database, whose figures are the stage's own on the router's
+extraction, and C6 is the whole sign-off of C5's layout (``x4_lp_spare.rst``); the ECO's routing of
+its changed nets ended with 10 edges over the derated capacity, each with free tracks.
 Cell area is the sign-off command's standard-cell area of the routed block, and placed cells its
 count of the routed block's instances from S1 on.
 
@@ -373,6 +467,13 @@ Records
   ``ir_columns_x4_lp.txt``), the sensor timing, crossbar and worst paths
   (``sensor_timing_x4_lp.txt``, ``crossbar_x4_lp.txt``, ``worst_paths_x4_lp.txt``), the
   command's summary (``signoff_x4_lp.txt``) and the routed picture (``route_x4_lp.png``).
+* ``x4_lp_spare.rst``: B1 and B2, the spare-cell base with its table against L2, and C1 to C6,
+  ECO 2's mappings and its sign-off, with the summaries (``signoff_x4_lp_spare.txt``,
+  ``signoff_eco2.txt``), the spare check and map (``spares_x4_lp_spare.txt``,
+  ``spares_x4_lp_spare.png``), the base's timing and clock reports (``timing_x4_lp_spare.txt``,
+  ``clock_report_x4_lp_spare.txt``, ``ir_columns_x4_lp_spare.txt``), ECO 2's mapping, counter
+  timing, masks and spares used (``map_eco2.txt``, ``masks_eco2.txt``, ``spares_eco2.txt``) and
+  its pictures (``eco2_nets.png``, ``eco2_nets_zoom.png``).
 * ``eco1.rst``: E1 to E4, the ECO that adds the droop statistics registers, with the block before
   and after it and its pictures (``route_eco1.png``, and ``route_eco1_area.png`` with the ECO's
   cells marked).

@@ -84,3 +84,121 @@ Two spare flops (clusters c082, over the ring node, and c083, added for reach be
 ``clk_ring``, since their nearest register is. The tree builder clustered the spare flops with their neighbours, not
 always on the nearest leaf: the farthest lies 33.2 um from its leaf buffer
 (``spare_c001_flop``), so an ECO that uses it must time its clock as routed.
+
+C1 to C6: ECO 2
+===============
+
+C1 to C5 are runs of the ECO stage on B2's routed database (``make eco2-final``), each judged on
+the stage's own timing on the router's extraction. C1 to C4 ran with earlier forms of the mapping
+script, before commit d997338, and C5 with that commit's. Every one routed its changed nets on M2 to M5
+with no marker; they differ in where the saturation gates sit and which gates they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 14 14 22
+
+   * - Run
+     - Mapping
+     - Setup through the new gates
+     - Setup of the block
+     - Cause
+   * - C1
+     - NOR4, NOR4, NAND2 and AND2 of one cluster near the counter, ANDed into the enable net
+     - -19.0 ps
+     - -19.0 ps
+     - the enable's inverter drove the long wire to the cluster and back (113 ps), and the
+       AND2 took 133 ps
+   * - C2
+     - as C1, with an AOI22 on the enable's complement in place of NAND2 and AND2
+     - -269.6 ps
+     - -269.6 ps
+     - the register's own QN pin drove about 95 um to both clusters (224 ps clock to output)
+   * - C3
+     - NOR4 pair near the counter, AOI22 near the enable's sinks
+     - -614.2 ps
+     - -614.2 ps
+     - each NOR4xp25 drove a 70 um wire (477 ps)
+   * - C4
+     - NOR4 pair and AND2 near the counter, NOR2 on the complement near the sinks
+     - -40.9 ps
+     - -40.9 ps
+     - the AND2 and the NOR2 still cost 201 ps on the counter's own path
+   * - C5
+     - NOR4 pair and AND2 near the counter, OR2 on a low enable cut near its sinks
+     - +141.6 ps
+     - +6.4 ps (the base's)
+     - one OR2x2 on the enable; only the AND2x2's output crosses the distance
+
+The low enable cut replaces the rebuffered inverter's role on the counter's path, so the OR2
+adds one gate and no inverter. The mapping is in ``map_eco2.txt``: reports sent cut at
+``_054010_`` (three sinks), full from cluster c041 and the OR2 of c082; reports omitted cut at
+``_053834_`` (one sink), full from c081 and the OR2 of c062. Eight spares are used (two NOR4, an
+AND2 and an OR2 for each counter), four pins move and 30 nets are rerouted. The stage rebuilt
+C5's routed DEF (753907ec) from a fresh patched synthesis and a fresh edit, so it repeats.
+
+C6 is the whole sign-off of C5's layout with ``--record`` (``signoff_eco2.txt``): 28 checks
+passed, and ``frozen`` failed on ``layer/M1`` alone, with 27 new VIA12s on the pins that the ECO
+reaches. The M1 mask is the base's all the same: the layer comparison of the merged layouts finds
+nine more M1 shapes, each an enclosure inside a pin's M1, and no change of the merged M1 area
+(``masks_eco2.txt``). A metal-only change cannot reach a spare's pins without new VIA12s, so the
+item stands as a ``tool:`` row of ``signoff/pending``, added after C6 started, and the layer
+comparison stands in for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - B2 (base)
+     - C6 (ECO 2)
+   * - Cells added, removed, moved, resized
+     - 
+     - 0, 0, 0, 0 (``frozen`` base layers and clock tree unchanged)
+   * - Spares used
+     - 0 of 1,976
+     - 8 of 1,976 (``spares_eco2.txt``)
+   * - Nets rerouted
+     - 
+     - 30 (goal at most 30), on M2 to M5 alone
+   * - Changed masks
+     - 
+     - M2, M3, M4, M5, V1, V2, V3, V4
+   * - Setup, func SS
+     - +18.5 ps
+     - +18.6 ps (``scan_in[5]``, as in the base)
+   * - Hold at FF, both modes
+     - +11.9 ps
+     - +11.9 ps
+   * - Reports sent, worst setup at SS and hold at FF into its bits
+     - +192.9 and +41.5 ps
+     - +141.6 and +47.8 ps
+   * - Reports omitted, worst setup at SS and hold at FF into its bits
+     - +237.7 and +34.9 ps
+     - +168.2 and +40.2 ps
+   * - Workload power; for IR
+     - 71.9 mW; 143.9 mW
+     - 71.9 mW; 143.9 mW
+   * - IR drop, VDD and VSS; sensor pins
+     - 0.99% and 1.06%; 0.70% and 0.80%
+     - 0.99% and 1.06%; 0.70% and 0.80%
+   * - ``clk`` late insertion and skew at SS
+     - 283.7 and 25.6 ps
+     - 283.7 and 25.6 ps
+   * - Coverage, lines and branches; mutants
+     - 1,793 of 1,798 and 797 of 799; 28 of 30 and 19 of 20
+     - 1,794 of 1,799 and 799 of 801; 28 of 30 and 19 of 20; 37 of 37 saturation mutants
+       (``make eco2-mutants``)
+
+The counters' figures come from ``make eco2-counter-timing``, on the router's extraction. The
+project's checks passed on C6's layout: equivalence with the patched RTL through its
+synthesis, the spare check with the used spares let off their ties, the SRAM gate check, the
+mask comparison, the sensor timing and IR, the crossbar, the worst paths, the clock report, the
+alarm latency and four-state reset simulations and the clock gate bench on the patched RTL.
+``eco2_nets.png`` shows the 30 rerouted nets and the used spares over the base, and
+``eco2_nets_zoom.png`` their area.
+
+DRC draws
+=========
+
+Not checked
+===========
