@@ -107,7 +107,7 @@ lp_steps() {
   step "revision: abstract" make x4_lp-lef
   echo "revision: $passed passed, $failed failed"
 }
-# Spare-cell base of the revision and ECO 2 on it, on the derivative's eight threads after its steps
+# Spare-cell base of the revision and ECO 2 on it, beside the other levels' steps
 spare_steps() {
   local base=build/csi_engine_x4_lp_spare
   local eco2=build/csi_engine_x4_lp_eco2
@@ -160,9 +160,11 @@ lp_log=build/revision_tests.log
 { x13_steps > $x13_log 2>&1; lp_steps > $lp_log 2>&1; } &
 x13_pid=$!
 x4_log=build/derivative_tests.log
-spare_log=build/spare_tests.log
-{ x4_steps > $x4_log 2>&1; spare_steps > $spare_log 2>&1; } &
+x4_steps > $x4_log 2>&1 &
 x4_pid=$!
+spare_log=build/spare_tests.log
+spare_steps > $spare_log 2>&1 &
+spare_pid=$!
 step "lock, design, bench, coverage and mutants" signoff run -j $threads signoff/csi_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/csi_engine.ci
 step "synthesis" make synth
 step "floorplan and placement" make place
@@ -197,7 +199,7 @@ step "ECO scan shift" make eco-scan-shift
 step "ECO alarm latency and four-state reset" make eco-sims
 
 # Join the derivative's steps
-echo "=== waiting for the derivative's, the spare-cell base's and ECO 2's steps"
+echo "=== waiting for the derivative's steps"
 wait $x4_pid || true
 cat $x4_log
 if x4_counts=$(grep -E '^derivative: [0-9]+ passed, [0-9]+ failed$' $x4_log | tail -n 1); then
@@ -208,6 +210,8 @@ else
   failed=$((failed + 1))
 fi
 
+echo "=== waiting for the spare-cell base's and ECO 2's steps"
+wait $spare_pid || true
 cat $spare_log
 if spare_counts=$(grep -E '^spare-cell base and ECO 2: [0-9]+ passed, [0-9]+ failed$' $spare_log | tail -n 1); then
   passed=$((passed + $(echo "$spare_counts" | awk '{print $6}')))
