@@ -548,7 +548,7 @@ Spare-cell base and ECO 2
 The plans of ``csi_engine_x4_lp_spare`` and ``csi_engine_x4_lp_eco2`` were checked against the
 kit's cells, release 1.2's bench and the revision's routed layout before any design work. Rows
 Y1 to Y5 are the cases found on the plan, and Y6 to Y8 those found in the work. Runs B1, B2 and
-C1 to C6 are in *Spare-cell base and ECO 2 runs*.
+C1 to C7 are in *Spare-cell base and ECO 2 runs*.
 
 .. list-table::
    :header-rows: 1
@@ -620,7 +620,7 @@ C1 to C6 are in *Spare-cell base and ECO 2 runs*.
        so that only the AND2x2's output crosses the distance, and a low enable cut takes an
        OR2x2 of full, with no added inverter. C5: +141.6 ps through the new gates, +6.4 ps
        overall as in the base.
-     - ECO stage timing report on extracted wires; sign-off's ``slack`` in C6.
+     - ECO stage timing report on extracted wires; sign-off's ``slack`` in C6 and C7.
    * - Y7
      - Found in the work: the sign-off command takes at most 12 bench runs, and release 1.2's
        bench has 12, so a new case cannot have a run of its own.

@@ -776,8 +776,8 @@ cells, and ``csi_engine_x4_lp_eco2`` (release 1.5) is that base with the STATUS3
 to saturate in metal alone. Both replace ``csi_engine_x4`` at the chip as the revision does: the
 cell name, the ports, the outline, every pin's layer and rectangle, the M9 straps, the bumps,
 the constraints and the sensor stay as in release 1.2, and each level's LEF equals release
-1.2's. The base's figures come from run B2 (routed DEF 4e8593ae) and the ECO's from run C6
-(routed DEF 753907ec).
+1.2's. The base's figures come from run B2 (routed DEF 4e8593ae) and the ECO's from runs C6
+and C7 (routed DEF 753907ec).
 
 Function
 --------

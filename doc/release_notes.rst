@@ -13,7 +13,7 @@ constraints:
 * ``csi_engine_x4_lp_spare``, the revision laid out again with 104 clusters of spare cells, as
   the base that goes to the fab (run B2, routed DEF 4e8593ae, ``x4_lp_spare/released_def.sha256``);
 * ``csi_engine_x4_lp_eco2``, that base with one functional change in metal alone: the STATUS3
-  counters saturate at 255 in place of wrapping (run C6, routed DEF 753907ec,
+  counters saturate at 255 in place of wrapping (runs C6 and C7, routed DEF 753907ec,
   ``eco/eco2/released_def.sha256``).
 
 Releases 1.0 to 1.4 are unchanged in it, and their routed DEFs keep the hashes 592ff5fb,
@@ -39,7 +39,7 @@ Changes from 1.4
   the ring case and adds the case ``report_counts``.
 * The scan shift test counts spare flops apart from the chains.
 
-Figures of the new levels, runs B2 and C6
+Figures of the new levels, runs B2 and C7
 -----------------------------------------
 
 .. list-table::
@@ -48,10 +48,10 @@ Figures of the new levels, runs B2 and C6
 
    * - Figure
      - Base (B2)
-     - ECO 2 (C6)
+     - ECO 2 (C7)
    * - Sign-off
      - SIGNOFF PASS, 28 checks
-     - 28 checks passed; ``frozen`` fails on ``layer/M1`` (``tool:`` row)
+     - SIGNOFF OPEN, 29 checks passed; ``frozen`` open on ``layer/M1`` (``tool:`` row)
    * - Setup, func SS; hold at FF
      - +18.5 ps; +11.9 ps
      - +18.6 ps; +11.9 ps

@@ -397,7 +397,18 @@ specification's clock uncertainty. Area is the standard-cell area of the placed 
      - 
    * - C6
      - 14ae838
-     - ECO 2, C5's layout signed off and recorded; frozen open on M1 (tool)
+     - ECO 2, C5's layout signed off and recorded; frozen fails on M1
+     - 4
+     - +18.6
+     - 0
+     - +11.9 ps
+     - none
+     - 0
+     - 99,159
+     - 13,886
+   * - C7
+     - a5a0721
+     - ECO 2, C5's layout signed off with the tool row; OPEN on frozen
      - 4
      - +18.6
      - 0
@@ -433,7 +444,8 @@ B1 and B2 are the spare-cell base (``signoff/csi_engine_x4_lp_spare.toml``): B1 
 and its whole sign-off, which failed only on ``record``, and B2 its recorded sign-off. Its global
 routing ended with 13 edges over the derated capacity, each with free tracks. C1 to C5 are runs of
 ECO 2's stage on B2's routed database, whose figures are the stage's own on the router's
-extraction, and C6 is the whole sign-off of C5's layout (``x4_lp_spare.rst``); the ECO's routing of
+extraction, C6 is the whole sign-off of C5's layout, and C7 the same with the frozen item's
+``tool:`` row in place, which ended in SIGNOFF OPEN (``x4_lp_spare.rst``); the ECO's routing of
 its changed nets ended with 10 edges over the derated capacity, each with free tracks.
 Cell area is the sign-off command's standard-cell area of the routed block, and placed cells its
 count of the routed block's instances from S1 on.
@@ -467,8 +479,8 @@ Records
   ``ir_columns_x4_lp.txt``), the sensor timing, crossbar and worst paths
   (``sensor_timing_x4_lp.txt``, ``crossbar_x4_lp.txt``, ``worst_paths_x4_lp.txt``), the
   command's summary (``signoff_x4_lp.txt``) and the routed picture (``route_x4_lp.png``).
-* ``x4_lp_spare.rst``: B1 and B2, the spare-cell base with its table against L2, and C1 to C6,
-  ECO 2's mappings and its sign-off, with the summaries (``signoff_x4_lp_spare.txt``,
+* ``x4_lp_spare.rst``: B1 and B2, the spare-cell base with its table against L2, and C1 to C7,
+  ECO 2's mappings and its sign-offs, with the summaries (``signoff_x4_lp_spare.txt``,
   ``signoff_eco2.txt``), the spare check and map (``spares_x4_lp_spare.txt``,
   ``spares_x4_lp_spare.png``), the base's timing and clock reports (``timing_x4_lp_spare.txt``,
   ``clock_report_x4_lp_spare.txt``, ``ir_columns_x4_lp_spare.txt``), ECO 2's mapping, counter

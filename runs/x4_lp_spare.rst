@@ -85,7 +85,7 @@ Two spare flops (clusters c082, over the ring node, and c083, added for reach be
 always on the nearest leaf: the farthest lies 33.2 um from its leaf buffer
 (``spare_c001_flop``), so an ECO that uses it must time its clock as routed.
 
-C1 to C6: ECO 2
+C1 to C7: ECO 2
 ===============
 
 C1 to C5 are runs of the ECO stage on B2's routed database (``make eco2-final``), each judged on
@@ -136,13 +136,15 @@ adds one gate and no inverter. The mapping is in ``map_eco2.txt``: reports sent 
 AND2 and an OR2 for each counter), four pins move and 30 nets are rerouted. The stage rebuilt
 C5's routed DEF (753907ec) from a fresh patched synthesis and a fresh edit, so it repeats.
 
-C6 is the whole sign-off of C5's layout with ``--record`` (``signoff_eco2.txt``): 28 checks
-passed, and ``frozen`` failed on ``layer/M1`` alone, with 27 new VIA12s on the pins that the ECO
+C6 is the whole sign-off of C5's layout with ``--record``: 28 checks passed, and ``frozen``
+failed on ``layer/M1`` alone, with 27 new VIA12s on the pins that the ECO
 reaches. The M1 mask is the base's all the same: the layer comparison of the merged layouts finds
 nine more M1 shapes, each an enclosure inside a pin's M1, and no change of the merged M1 area
 (``masks_eco2.txt``). A metal-only change cannot reach a spare's pins without new VIA12s, so the
 item stands as a ``tool:`` row of ``signoff/pending``, added after C6 started, and the layer
-comparison stands in for it.
+comparison stands in for it. C7 signed off the same layout again with the row in place
+(``signoff_eco2.txt``): ``SIGNOFF OPEN csi_engine_x4_lp_eco2: 29 passed; open: frozen``, with
+``record`` passed against C6's figures.
 
 .. list-table::
    :header-rows: 1

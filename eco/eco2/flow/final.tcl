@@ -59,6 +59,45 @@ foreach net [$block getNets] {
 }
 dict set checks unrouted_nets $unrouted
 
+# Check the supplies
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+      puts "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+dict set checks unconnected_supply_pins $unconnected
+foreach net {VDD VSS} {
+  dict set checks grid_faults_$net [catch {check_power_grid -net $net -error_file $reports/6_final_grid_$net.rpt}]
+}
+
+# Check the macros
+set core [$block getCoreArea]
+set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
+set bad_macros 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set faults {}
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend faults "outside the core"
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend faults "over [$other getName]"
+    }
+  }
+  if {[llength $faults]} {
+    incr bad_macros
+    puts "macro [$inst getName]: [join $faults {, }]"
+  }
+}
+dict set checks macro_faults $bad_macros
+
 # Check that the changed nets keep to the new wiring's layers
 set bottom [[[ord::get_db_tech] findLayer $eco_bottom_layer] getRoutingLevel]
 set top [[[ord::get_db_tech] findLayer $eco_top_layer] getRoutingLevel]
@@ -123,7 +162,6 @@ foreach {label scene delay} {eco_setup_ws_ps func_slow max eco_hold_ws_ps func_f
 }
 
 # Count cells
-set core [$block getCoreArea]
 set used_area 0.0
 set cells 0
 foreach inst [$block getInsts] {
