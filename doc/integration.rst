@@ -783,7 +783,7 @@ Function
 --------
 
 The base behaves as the revision does. In ECO 2, STATUS3's two counts stop at 255 in place of
-wrapping at 256 (``doc/interface.rst``, the register map): reports sent counts every report
+wrapping at 256 (Batura-CSI interface, Configuration ring): reports sent counts every report
 whose word 1 has transferred until it reads 0xFF, and reports omitted counts the omitted ones
 on its own until it reads 0xFF. Software that took differences of wrapped counts must read a
 count of 0xFF as "255 or more". Nothing else changes at the ports.

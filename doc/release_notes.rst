@@ -35,7 +35,7 @@ Changes from 1.4
   layouts (``scripts/compare_masks.py``), the spare report (``scripts/spare_usage.py``) and its
   saturation mutants (``eco/eco2/tests/saturation_mutants.py``).
 * STATUS3 in ECO 2: reports sent and reports omitted saturate at 255, each on its own
-  (Batura-CSI interface, the register map). The bench of ECO 2 expects the saturating values in
+  (Batura-CSI interface, Configuration ring). The bench of ECO 2 expects the saturating values in
   the ring case and adds the case ``report_counts``.
 * The scan shift test counts spare flops apart from the chains.
 

@@ -1826,7 +1826,7 @@ ECO 2: saturating STATUS3 counters
 
 ``csi_engine_x4_lp_eco2`` is the spare-cell base with one functional change made in metal
 alone: the STATUS3 counters, reports sent and reports omitted, saturate at 255 as the drop and
-reject counters do, in place of wrapping at 256 (``doc/interface.rst``, the register map). It
+reject counters do, in place of wrapping at 256 (Batura-CSI interface, Configuration ring). It
 replaces ``csi_engine_x4`` at the chip as the base does.
 
 Patches
