@@ -88,6 +88,8 @@ Known limits
   the layer comparison of the merged layouts stands in, and ECO 2 is signed off as OPEN, so the
   release bars fail at its level.
 * The release run of the seven levels has not been run.
+* The DRC deck samples windows: five draws covered 269 of the base's 525 windows with no judged
+  marker, and ECO 2's default draw 105; the other windows were not checked.
 * The base holds 104 clusters and 1,976 spares, more than the 90 to 100 clusters and 1,500 cells
   first estimated, because 74 tiles have half their rows free and each cluster holds 19 cells.
 * Two spare flops are clocked by ``clk_ring``, and the tree builder did not always hang a spare

@@ -202,5 +202,55 @@ alarm latency and four-state reset simulations and the clock gate bench on the p
 DRC draws
 =========
 
+The sign-off's DRC deck runs on 105 of the die's 525 windows, drawn by its seed. On B2's routed
+DEF (4e8593ae) four further draws ran, each as::
+
+    signoff run -j 3 signoff/csi_engine_x4_lp_spare.toml --only drc --seed N --out build/signoff/xls_drc_seedN
+
+for N = 1 to 4. ``scripts/drc_windows.py`` tells the windows apart by the box around the via cuts
+of each window layout that the deck read (``drc/window*.gds`` of each run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 20 42
+
+   * - Draw
+     - Windows (new)
+     - Judged markers
+     - Markers in rules that stock blocks break
+   * - B2 (default seed)
+     - 105 (105)
+     - 0
+     - 103,071 in 15 rules
+   * - Seed 1
+     - 105 (73)
+     - 0
+     - 107,532 in 15 rules
+   * - Seed 2
+     - 105 (39)
+     - 0
+     - 103,316 in 15 rules
+   * - Seed 3
+     - 105 (32)
+     - 0
+     - 104,569 in 15 rules
+   * - Seed 4
+     - 105 (20)
+     - 0
+     - 105,416 in 15 rules
+
+Together the five draws covered 269 of the 525 windows, and none found a marker of a class that a
+stock block doesn't break. ECO 2's whole sign-offs (C6 and C7) ran the default draw on its layout,
+with no judged marker. The other 256 windows of the base, and all but 105 of ECO 2's, were not
+checked by the deck.
+
 Not checked
 ===========
+
+* Every DRC window outside the draws above.
+* The ECO's ``frozen`` item ``layer/M1``, which the command fails although the M1 mask is
+  unchanged; the layer comparison of the merged layouts stands in for it.
+* ECO 2's stage timing (C1 to C5) is the router's extraction, not sign-off's; C6 and C7 give
+  sign-off's figures for the block, and the counters' own figures are the router's.
+* The spare flops are not timed as used, since none is; an ECO that uses one must time its clock
+  as routed.
