@@ -94,6 +94,9 @@ Known limits
   first estimated, because 74 tiles have half their rows free and each cluster holds 19 cells.
 * Two spare flops are clocked by ``clk_ring``, and the tree builder did not always hang a spare
   flop on its nearest leaf (the farthest lies 33.2 um from its leaf buffer).
+* The ECO stage stops on a changed net that has wiring above M5, where it should keep that
+  wiring and route only the new branch; none of ECO 2's 30 changed nets has such wiring, so the
+  case was not needed and is not built.
 * ECO 2's bench reads STATUS3 only between reports, its two counts never saturate on the same
   report, and its new case runs after the ring case in one run.
 * Every limit of release 1.4 holds for both levels.

@@ -1901,8 +1901,9 @@ The edit stage (``eco/eco2/flow/edit.tcl``) reads the base's routed database, cl
 ``dont_touch`` on each spare that it uses before rewiring it (the database refuses to connect or
 disconnect a pin of a ``dont_touch`` instance), moves its inputs off the tie net, connects the
 moved pins and takes the wires off the 30 changed nets. A gate left with no load would be
-disconnected and set ``dont_touch`` as a spare, and a changed net with wiring above M5 stops the
-stage. No cell is added, removed, moved or resized.
+disconnected and set ``dont_touch`` as a spare. A changed net with wiring on M6 or M7 would have
+to keep it, with only its new branch routed; the stage does not do that and stops on such a net
+instead. None of ECO 2's changed nets reaches above M5 in the base. No cell is added, removed, moved or resized.
 
 The router would move neighbours and clock trunks if it were let loose on the routed database.
 The route stage (``eco/eco2/flow/route.tcl``) therefore reads the edited DEF in a scratch

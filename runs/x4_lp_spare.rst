@@ -132,8 +132,10 @@ with no marker; they differ in where the saturation gates sit and which gates th
 The low enable cut replaces the rebuffered inverter's role on the counter's path, so the OR2
 adds one gate and no inverter. The mapping is in ``map_eco2.txt``: reports sent cut at
 ``_054010_`` (three sinks), full from cluster c041 and the OR2 of c082; reports omitted cut at
-``_053834_`` (one sink), full from c081 and the OR2 of c062. Eight spares are used (two NOR4, an
-AND2 and an OR2 for each counter), four pins move and 30 nets are rerouted. The stage rebuilt
+``_053834_`` (one sink), full from c081 and the OR2 of c062. Twelve cells are rewired: the
+eight spares (two NOR4, an AND2 and an OR2 for each counter) and four base cells whose input
+moves to a new enable (``_121633_``, ``_121634_``, ``_141693_`` and ``rebuffer4995``). The 16
+counter flops gain a load on their QN nets, and 30 nets are rerouted. The stage rebuilt
 C5's routed DEF (753907ec) from a fresh patched synthesis and a fresh edit, so it repeats.
 
 C6 is the whole sign-off of C5's layout with ``--record``: 28 checks passed, and ``frozen``
