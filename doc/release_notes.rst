@@ -50,7 +50,7 @@ Figures of the new levels, runs B2 and C7
      - Base (B2)
      - ECO 2 (C7)
    * - Sign-off
-     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks; with the release bars (B3) 29
      - SIGNOFF OPEN, 29 checks passed; ``frozen`` open on ``layer/M1`` (``tool:`` row)
    * - Setup, func SS; hold at FF
      - +18.5 ps; +11.9 ps

@@ -340,6 +340,17 @@ specification's clock uncertainty. Area is the standard-cell area of the placed 
      - 0
      - 99,159
      - 13,886
+   * - B3
+     - 41c3e1c
+     - spare-cell base, B1's layout signed off with the release bars
+     - 4
+     - +18.5
+     - 0
+     - +11.9 ps
+     - none
+     - 0
+     - 99,159
+     - 13,886
    * - C1
      - before d997338
      - ECO 2 stage, gates near the counter, AND into the enable
@@ -441,7 +452,8 @@ L2 is a whole sign-off from a fresh build, and L3 is the release run of release 
 clean clone, which gave L2's routed DEF (22e1422e) again. Their global routing ended with 9 and 20 edges
 over the derated capacity, each with free tracks.
 B1 and B2 are the spare-cell base (``signoff/csi_engine_x4_lp_spare.toml``): B1 the first layout
-and its whole sign-off, which failed only on ``record``, and B2 its recorded sign-off. Its global
+and its whole sign-off, which failed only on ``record``, B2 its recorded sign-off and B3 its
+sign-off with the release bars. Its global
 routing ended with 13 edges over the derated capacity, each with free tracks. C1 to C5 are runs of
 ECO 2's stage on B2's routed database, whose figures are the stage's own on the router's
 extraction, C6 is the whole sign-off of C5's layout, and C7 the same with the frozen item's
@@ -479,7 +491,7 @@ Records
   ``ir_columns_x4_lp.txt``), the sensor timing, crossbar and worst paths
   (``sensor_timing_x4_lp.txt``, ``crossbar_x4_lp.txt``, ``worst_paths_x4_lp.txt``), the
   command's summary (``signoff_x4_lp.txt``) and the routed picture (``route_x4_lp.png``).
-* ``x4_lp_spare.rst``: B1 and B2, the spare-cell base with its table against L2, and C1 to C7,
+* ``x4_lp_spare.rst``: B1 to B3, the spare-cell base with its table against L2, and C1 to C7,
   ECO 2's mappings and its sign-offs, with the summaries (``signoff_x4_lp_spare.txt``,
   ``signoff_eco2.txt``), the spare check and map (``spares_x4_lp_spare.txt``,
   ``spares_x4_lp_spare.png``), the base's timing and clock reports (``timing_x4_lp_spare.txt``,

@@ -21,7 +21,9 @@ gate check, equivalence with the RTL through the synthesized netlist, the scan b
 shift simulation through all 16 chains, the alarm latency and four-state reset simulations,
 the clock gate bench, the sensor timing and IR, the crossbar and the worst paths
 (``timing_x4_lp_spare.txt``), the clock report (``clock_report_x4_lp_spare.txt``) and the hand-off
-views with their read-back.
+views with their read-back. B3 signed off the same layout with the release bars (``signoff run -j 8
+signoff/csi_engine_x4_lp_spare.toml --release --out build/signoff/xls_release`` at commit
+41c3e1c): ``SIGNOFF PASS csi_engine_x4_lp_spare: 29 passed``, with ``record`` passed against B2.
 
 .. list-table::
    :header-rows: 1
