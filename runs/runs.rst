@@ -451,7 +451,7 @@ only part of the checks (``x4_lp.rst``), so its cell count is the flow's and its
 L2 is a whole sign-off from a fresh build, and L3 is the release run of release 1.4 from a
 clean clone, which gave L2's routed DEF (22e1422e) again. Their global routing ended with 9 and 20 edges
 over the derated capacity, each with free tracks.
-B1 and B2 are the spare-cell base (``signoff/csi_engine_x4_lp_spare.toml``): B1 the first layout
+B1 to B3 are the spare-cell base (``signoff/csi_engine_x4_lp_spare.toml``): B1 the first layout
 and its whole sign-off, which failed only on ``record``, B2 its recorded sign-off and B3 its
 sign-off with the release bars. Its global
 routing ended with 13 edges over the derated capacity, each with free tracks. C1 to C5 are runs of

@@ -8,8 +8,8 @@ the STATUS3 counters saturate. Figures are the sign-off command's unless a proje
 named, at SS in func for setup and at FF in both modes for hold, and power on the workload at
 TT.
 
-B1 and B2: the base
-===================
+B1 to B3: the base
+==================
 
 B1 is the first run, through routing, from the files of commit 8e1382e (``make
 x4_lp_spare-route``, then ``signoff run -j 8 signoff/csi_engine_x4_lp_spare.toml``). Every
