@@ -548,7 +548,7 @@ Spare-cell base and ECO 2
 The plans of ``csi_engine_x4_lp_spare`` and ``csi_engine_x4_lp_eco2`` were checked against the
 kit's cells, release 1.2's bench and the revision's routed layout before any design work. Rows
 Y1 to Y5 are the cases found on the plan, and Y6 to Y8 those found in the work. Runs B1 to B3 and
-C1 to C7 are in *Spare-cell base and ECO 2 runs*.
+C1 to C8 are in *Spare-cell base and ECO 2 runs*.
 
 .. list-table::
    :header-rows: 1

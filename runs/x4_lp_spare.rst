@@ -87,7 +87,7 @@ Two spare flops (clusters c082, over the ring node, and c083, added for reach be
 always on the nearest leaf: the farthest lies 33.2 um from its leaf buffer
 (``spare_c001_flop``), so an ECO that uses it must time its clock as routed.
 
-C1 to C7: ECO 2
+C1 to C8: ECO 2
 ===============
 
 C1 to C5 are runs of the ECO stage on B2's routed database (``make eco2-final``), each judged on
@@ -148,7 +148,10 @@ nine more M1 shapes, each an enclosure inside a pin's M1, and no change of the m
 item stands as a ``tool:`` row of ``signoff/pending``, added after C6 started, and the layer
 comparison stands in for it. C7 signed off the same layout again with the row in place
 (``signoff_eco2.txt``): ``SIGNOFF OPEN csi_engine_x4_lp_eco2: 29 passed; open: frozen``, with
-``record`` passed against C6's figures.
+``record`` passed against C6's figures. C8 ran it with the release bars (``--release --out
+build/signoff/e2_release`` at commit 428da2d), which leave nothing open: ``SIGNOFF FAIL
+csi_engine_x4_lp_eco2: 29 passed; failed: frozen``, the same item alone. Until the row is
+settled, the release run fails at this level.
 
 .. list-table::
    :header-rows: 1
