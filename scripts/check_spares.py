@@ -36,7 +36,7 @@ STAGE_MOVE_LIMIT = 2.0
 
 
 def read_lefs(paths):
-    """Size, class and pin directions of every LEF macro."""
+    """Size, class, pin directions and the pins with M2 shapes of every LEF macro."""
     masters = {}
     for path in paths:
         macro = None
@@ -47,7 +47,8 @@ def read_lefs(paths):
                 if not words:
                     continue
                 if words[0] == "MACRO" and len(words) >= 2:
-                    macro = masters.setdefault(words[1], {"size": None, "class": None, "inputs": [], "outputs": []})
+                    macro = masters.setdefault(words[1], {"size": None, "class": None, "inputs": [], "outputs": [],
+                                                          "m2_pins": set()})
                 elif macro is None:
                     continue
                 elif words[0] == "SIZE":
@@ -56,6 +57,10 @@ def read_lefs(paths):
                     macro["class"] = words[1]
                 elif words[0] == "PIN":
                     pin = words[1]
+                elif words[0] == "END" and words[1:2] == [pin]:
+                    pin = None
+                elif words[0] == "LAYER" and pin and words[1] == "M2":
+                    macro["m2_pins"].add(pin)
                 elif words[0] == "DIRECTION" and pin:
                     if words[1] == "INPUT":
                         macro["inputs"].append(pin)
@@ -68,7 +73,7 @@ def read_lefs(paths):
 
 def read_def(path):
     """Die units, components (name to master and placement) and net connections of a DEF."""
-    design = {"components": {}, "nets": {}}
+    design = {"components": {}, "nets": {}, "routing": {}}
     section = None
     statement = []
     with open(path) as handle:
@@ -86,9 +91,11 @@ def read_def(path):
                 section = None
                 continue
 
-            # Keep a net's words only up to its first + item, so that routing is never stored
+            # Keep a net's words only up to its first + item, so that routing is stored only for spares' nets
             if not statement or "+" not in statement:
                 statement += words
+            elif section == "NETS" and statement[1].startswith("spare_"):
+                design["routing"].setdefault(statement[1], []).extend(words)
             if words[-1] != ";":
                 continue
             if statement[0] == "-":
@@ -116,6 +123,8 @@ def store_component(design, words, path):
 
 def store_net(design, words, path):
     name = words[1].replace("\\", "")
+    if "+" in words and name.startswith("spare_"):
+        design["routing"].setdefault(name, [])[:0] = words[words.index("+"):]
     pins = []
     index = 2
     while index < len(words) and words[index] == "(":
@@ -168,6 +177,31 @@ def read_chain_members(path):
     if not members:
         raise CheckError(f"{path} holds no chain")
     return members
+
+
+def read_stub_list(path):
+    """The stub list of the routing stage: (net, x, y) of the VIA12 by instance and pin."""
+    stubs = {}
+    with open(path) as handle:
+        lines = [line.rstrip("\n") for line in handle if line.strip() and not line.startswith("#")]
+    if not lines or lines[0].split("\t") != ["instance", "pin", "net", "x", "y", "far"]:
+        raise CheckError(f"{path}: the first line is not the header 'instance pin net x y far'")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 6 or not all(field.lstrip("-").isdigit() for field in fields[3:]):
+            raise CheckError(f"{path}: unparsed stub line {number}")
+        stubs[fields[0], fields[1]] = (fields[2], fields[3], fields[4])
+    if not stubs:
+        raise CheckError(f"{path} lists no stub")
+    return stubs
+
+
+def has_via(words, x, y, via):
+    """Whether a net's routing words put the via at x y."""
+    for index in range(len(words) - 4):
+        if words[index:index + 5] == ["(", x, y, ")", via]:
+            return True
+    return False
 
 
 def read_used(path):
@@ -243,6 +277,8 @@ def main():
     parser.add_argument("--list", required=True, help="spare list of the layout stage")
     parser.add_argument("--chains", required=True, help="scan chain file of the build")
     parser.add_argument("--used", help="spares that an ECO has rewired, one instance a line")
+    parser.add_argument("--stubs", help="routed DEF: the stage's stub list; every M1 pin of an unused spare has its "
+                        "stub in its net's wiring, an output on a net of its own")
     arguments = parser.parse_args()
 
     print(f"Reading {SETTINGS}" + (f" and {VARIANT}" if VARIANT else ""), flush=True)
@@ -385,6 +421,36 @@ def main():
                 off_tie.append(f"{name}/{pin} on {net or 'no net'}")
     checker.report("outputs open", not connected, f"{len(connected)} spare outputs connected"
                    + (f": {summary(connected)}" if connected else ""))
+    if arguments.stubs:
+        print(f"Stubs from {arguments.stubs}", flush=True)
+        listed_stubs = read_stub_list(arguments.stubs)
+        stubs = 0
+        bad_stubs = []
+        for name, (cluster, role) in sorted(roles.items()):
+            if name in used:
+                continue
+            view = masters[spares[name][0]]
+            for pin in view["outputs"] + view["inputs"]:
+                if (role == "flop" and pin == FLOP_CLOCK_PIN) or pin in view["m2_pins"]:
+                    continue
+                net = pin_net.get((name, pin))
+                stub = listed_stubs.get((name, pin))
+                own = f"{name}_{pin.lower()}"
+                if pin in view["outputs"] and role != "tielo" and net != own:
+                    bad_stubs.append(f"{name}/{pin} on {net or 'no net'}, not {own}")
+                elif pin in view["outputs"] and role != "tielo" and design["nets"][net] != [(name, pin)]:
+                    bad_stubs.append(f"{net} joins other pins")
+                elif stub is None:
+                    bad_stubs.append(f"{name}/{pin} has no stub in the list")
+                elif stub[0] != net:
+                    bad_stubs.append(f"{name}/{pin}'s stub is listed on {stub[0]}, the pin is on {net}")
+                elif not has_via(design["routing"].get(net, []), stub[1], stub[2], "VIA12"):
+                    bad_stubs.append(f"{net} has no VIA12 at {stub[1]} {stub[2]} for {name}/{pin}")
+                else:
+                    stubs += 1
+        checker.report("pin stubs", stubs > 0 and not bad_stubs,
+                       f"{stubs} M1 pins of unused spares, each with its listed VIA12 and M2 stub, outputs on nets of "
+                       f"their own" if not bad_stubs else f"{len(bad_stubs)} without their stub: {summary(bad_stubs)}")
     checker.report("inputs tied", not off_tie, f"{len(off_tie)} spare inputs off their cluster's tie net"
                    + (f": {summary(off_tie)}" if off_tie else ""))
     bad_ties = []

@@ -22,6 +22,34 @@ def net_statements(text, path):
     return statements
 
 
+def read_pin_vias(path):
+    """Base VIA12s of the changed nets' pins, by net: (instance, pin, via, x, y, far end of a stub's M2)."""
+    vias = {}
+    columns = None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split("\t")
+        if columns is None:
+            columns = words
+            if columns != ["net", "instance", "pin", "via", "x", "y", "far"]:
+                sys.exit(f"eco splice: {path}:{number}: unexpected header")
+            continue
+        if len(words) != 7:
+            sys.exit(f"eco splice: {path}:{number}: unparsed line")
+        net, instance, pin, via, x, y, far = words
+        vias.setdefault(net, []).append((instance, pin, via, int(x), int(y), int(far)))
+    return vias
+
+
+def via_paths(entries):
+    """Routing paths that put back each base VIA12, with a stub's M2 run to its far end."""
+    paths = []
+    for _, _, via, x, y, far in entries:
+        paths.append(f"NEW M1 ( {x} {y} ) {via}" + (f" ( {far} * )" if far != x else ""))
+    return paths
+
+
 def connections(statement):
     head = re.split(r"\+ (?:ROUTED|USE|NONDEFAULTRULE|SOURCE|WEIGHT|FIXED|COVER)", statement, maxsplit=1)[0]
     return sorted(re.findall(r"\( (\S+) (\S+) \)", head))
@@ -32,6 +60,7 @@ def main():
     parser.add_argument("--edited", required=True, help="DEF of the edit, with the changed nets unrouted")
     parser.add_argument("--routed", required=True, help="DEF of the routing session")
     parser.add_argument("--nets", required=True, help="changed nets, one a line")
+    parser.add_argument("--pin-vias", help="base VIA12s of the changed nets' pins, which block pins stood in for")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -40,6 +69,7 @@ def main():
     names = [line.strip() for line in Path(arguments.nets).read_text().splitlines() if line.strip()]
     if not names:
         sys.exit("eco splice: no changed net listed")
+    pin_vias = read_pin_vias(arguments.pin_vias) if arguments.pin_vias else None
     edited_nets = net_statements(edited, arguments.edited)
     routed_nets = net_statements(routed, arguments.routed)
 
@@ -51,12 +81,29 @@ def main():
             sys.exit(f"eco splice: changed net {name} is missing from a DEF")
         start, end, old = edited_nets[key]
         new = routed_nets[key][2]
-        if connections(old) != connections(new):
-            sys.exit(f"eco splice: {name} connects other pins in the routing session")
         if "ROUTED" in old:
             sys.exit(f"eco splice: {name} still has wiring in the edited DEF")
         if "ROUTED" not in new:
             sys.exit(f"eco splice: {name} has no wiring in the routing session")
+        if pin_vias is None:
+            if connections(old) != connections(new):
+                sys.exit(f"eco splice: {name} connects other pins in the routing session")
+        else:
+            # The session's net joins only block pins, one for each base VIA12 of the edit's pins
+            # The session's net joins a block pin for each base VIA12, and the edit's other pins (M2 pins) as they are
+            entries = pin_vias.get(name, [])
+            stood_in = {(instance, pin) for instance, pin, *_ in entries}
+            edit_pins = [(instance.replace("\\", ""), pin) for instance, pin in connections(old) if instance != "PIN"]
+            if not stood_in <= set(edit_pins):
+                sys.exit(f"eco splice: {name}'s base VIA12s are not on the pins of the edit")
+            session = connections(new)
+            session_pins = [(instance.replace("\\", ""), pin) for instance, pin in session if instance != "PIN"]
+            if session_pins != [pin for pin in edit_pins if pin not in stood_in] \
+                    or len([pin for pin in session if pin[0] == "PIN"]) != len(entries):
+                sys.exit(f"eco splice: {name} joins other pins in the routing session")
+            routing = new[new.index("+ ROUTED"):].rstrip().rstrip(";").rstrip()
+            head = old.rstrip().rstrip(";").rstrip()
+            new = head + "\n      " + routing + "".join(f"\n      {path}" for path in via_paths(entries)) + " ;"
         replacements.append((start, end, new))
     text = edited
     for start, end, new in sorted(replacements, reverse=True):

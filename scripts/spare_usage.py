@@ -230,7 +230,8 @@ def usage(name, spare, design, base, tie_inputs):
             if loads:
                 reasons.append(f"{tie} also reaches {' '.join('/'.join(pin) for pin in loads[:3])}"
                                f"{' and more' if len(loads) > 3 else ''}")
-    elif driven is not None:
+    elif driven is not None and (driven != f"{name}_{output.lower()}" or design.net_pins[driven] != [(name, output)]):
+        # An open output sits on its stub net alone; any other net means the output is used
         reasons.append(f"{output} drives {driven}")
     for pin in inputs:
         net = design.pin_nets.get((name, pin))

@@ -6,7 +6,8 @@ XLS_BUILD := build/$(XLS)
 XLS_SRC := $(XLS_BUILD)/src
 XLS_SETTINGS := x4_lp_spare/flow/settings.tcl
 # The revision's scripts, with placement that creates the spares after the chains are stitched
-XLS_SCRIPTS := $(XLP_SCRIPTS) x4_lp_spare/flow/place.tcl x4_lp_spare/flow/spares.tcl
+XLS_SCRIPTS := $(XLP_SCRIPTS) x4_lp_spare/flow/place.tcl x4_lp_spare/flow/spares.tcl x4_lp_spare/flow/detail_route.tcl \
+  x4_lp_spare/flow/stubs.tcl x4_lp_spare/flow/final.tcl
 XLS_THREADS := 8
 
 .PHONY: x4_lp_spare-src x4_lp_spare-root
@@ -75,7 +76,7 @@ XLS_SPARE_CHECK = FLOW_VARIANT="$(X4_SETTINGS) $(XLP_SETTINGS) $(XLS_SETTINGS)" 
 x4_lp_spare-spare-check: $(XLS_SRC)/design.json $(XLS_ROOT)/flow/settings.tcl
 	+$(XLS_MAKE) $(XLS_BUILD)/3_place.odb
 	$(XLS_SPARE_CHECK) $(XLS_BUILD)/3_place.def
-	$(XLS_SPARE_CHECK) $(XLS_BUILD)/6_final.def
+	$(XLS_SPARE_CHECK) --stubs $(XLS_BUILD)/spare_stubs.txt $(XLS_BUILD)/6_final.def
 
 # Hand-off views under the level's name, read back under the cell's name first
 XLS_HANDOFF := $(XLS_BUILD)/handoff

@@ -1,1 +1,1 @@
-753907ecca8666a951e5c7a4d8f8748622d3b62e593a3a7f0ea4e3b235e867da
+a46ea37e6956d17747808f0bcc74ae26c7adc2d8d7dd6cea78bfb70621276d5b

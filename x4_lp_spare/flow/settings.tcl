@@ -23,3 +23,14 @@ set spare_dense_registers 400
 # Clusters are added at the farthest register until every register is this close to one (Manhattan, um). The
 # floorplan check allows 25 um.
 set spare_reach 20.0
+
+# Stubs on the spare pins (x4_lp_spare/flow/stubs.tcl), in database units: the M2 run beyond the VIA12 (M2's
+# minimum area needs 37 nm of 18 nm wire; the via's enclosure gives 28), the end-to-end distance kept on a track (the
+# rule is 31), the corner distance kept from a stub on the next track (the rule is 20) and the M2 track pitch
+set spare_stub_length 27
+set spare_stub_gap 32
+set spare_stub_corner 20
+set spare_stub_pitch 36
+
+# Joints of those stubs with the router's wires, which the wiring check counts apart
+set wiring_joints [list $build/spare_stubs.txt]

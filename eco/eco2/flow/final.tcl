@@ -34,7 +34,12 @@ foreach inst [$block getInsts] {
   incr held
 }
 foreach net [$block getNets] {
-  if {[string match spare_*_tie [$net getName]]} { $net setDoNotTouch 1 }
+  set name [$net getName]
+  if {[string match spare_*_tie $name]} { $net setDoNotTouch 1 }
+  # The stub net of an output that the change left open
+  if {[string match spare_* $name] && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    $net setDoNotTouch 1
+  }
 }
 puts "eco: $held free spare gates dont_touch, [dict size $used] used"
 

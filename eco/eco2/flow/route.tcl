@@ -39,6 +39,31 @@ foreach net [$block getNets] {
 }
 puts "eco: $held nets held, [dict size $changed] to route"
 
+# Each pin of a changed net is reached on M2 only, at the base's VIA12 on it: the pin leaves the net for this
+# session, and a block pin on the via's M2 enclosure (with a spare pin's M2 stub) stands in for it. The router then
+# adds no M1 shape; the splice puts the VIA12s and stubs back.
+set m2 [[ord::get_db_tech] findLayer M2]
+set count 0
+set stream [open $build/eco/pin_vias.txt]
+while {[gets $stream line] >= 0} {
+  if {[string match #* $line] || [string match net\t* $line] || [string trim $line] eq ""} continue
+  lassign [split $line \t] name instance pin via x y far
+  set net [$block findNet $name]
+  set inst [$block findInst $instance]
+  if {$net eq "NULL" || $inst eq "NULL"} { error "eco: $name or $instance of the pin vias is not in the edit" }
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  set bterm [odb::dbBTerm_create $net eco_pin_[incr count]]
+  $bterm setSigType SIGNAL
+  $bterm setIoType INOUT
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $m2 [expr {min($x - 14, $far - 9)}] [expr {$y - 9}] [expr {max($x + 14, $far + 9)}] \
+    [expr {$y + 9}]
+  $bpin setPlacementStatus FIRM
+}
+close $stream
+puts "eco: $count pins of changed nets stand in for by M2 block pins"
+
 # Route the changed nets on the allowed layers
 set_routing_layers -signal $eco_bottom_layer-$eco_top_layer
 global_route -verbose
