@@ -124,7 +124,8 @@ spare_steps() {
   step "spare-cell base: floorplan check" make x4_lp_spare-check
   step "spare-cell base: routing" make x4_lp_spare-route
   step "spare-cell base: routed floorplan check" make x4_lp_spare-routed-check
-  step "spare-cell base: spares placed, tied and within reach" make x4_lp_spare-spare-check
+  step "spare-cell base: spares placed, tied and within reach, pins stubbed" make x4_lp_spare-spare-check
+  step "spare-cell base: wiring count with the stubs' joints fails on broken copies" make x4_lp_spare-wiring-test
   step "spare-cell base: routed DEF keeps its release 1.5 hash" make x4_lp_spare-released-check
   step "spare-cell base: layout check" python3 scripts/check_layout.py $base/reports/6_final_checks.txt \
     --pending signoff/pending --name csi_engine_x4_lp_spare
@@ -133,6 +134,7 @@ spare_steps() {
   step "spare-cell base: abstract" make x4_lp_spare-lef
   step "spare-cell base: spare check fails on broken copies" env FLOW_VARIANT="$variant" \
     SPARES_DEF=$base/3_place.def SPARES_LIST=$base/spares.txt SPARES_CHAINS=$base/scan_chains.txt \
+    SPARES_ROUTED_DEF=$base/6_final.def SPARES_STUBS=$base/spare_stubs.txt \
     python3 -m pytest -q -p no:cacheprovider tests/spares/test_check_spares.py
   step "ECO 2: patched copy" make eco2-src
   step "ECO 2: reference model of the copy" python3 -m pytest -q $eco2/src/model

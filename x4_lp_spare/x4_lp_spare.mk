@@ -129,3 +129,12 @@ x4_lp_spare-signoff:
 	python3 scripts/sensor_ir.py build/signoff/$(XLS)/ir || failed=$$((failed + 1)); \
 	echo "spare-cell base sign-off: $$failed check(s) failed"; \
 	test $$failed -eq 0
+
+# The wiring count with the stubs' joints, on the routed base and broken copies of its inputs
+.PHONY: x4_lp_spare-wiring-test
+x4_lp_spare-wiring-test: THREADS = 4
+x4_lp_spare-wiring-test: $(XLS_ROOT)/flow/settings.tcl
+	test -f $(XLS_BUILD)/6_final.odb
+	env --chdir=$(XLS_ROOT) WIRING_TEST_DIR=$(CURDIR)/$(XLS_BUILD)/wiring_test $(LAYOUT) \
+	  $(CURDIR)/tests/wiring/wiring_count.tcl 2>&1 | tee $(XLS_BUILD)/logs/wiring_test.log | grep -E '^(PASS|FAIL|wiring)'
+	grep -q '^wiring count: all cases as stated' $(XLS_BUILD)/logs/wiring_test.log

@@ -447,3 +447,59 @@ if __name__ == "__main__":
     (out / Path(arguments.def_file).name).write_text(text)
     (out / "spares.txt").write_text(listing)
     print(f"spares: wrote {out / Path(arguments.def_file).name} and {out / 'spares.txt'}")
+
+
+# Stubs on the spare pins, on the routed DEF and the routing stage's stub list
+
+def routed():
+    return (read(given("SPARES_ROUTED_DEF", "build/csi_engine_x4_lp_spare/6_final.def")),
+            read(given("SPARES_STUBS", "build/csi_engine_x4_lp_spare/spare_stubs.txt")))
+
+
+def check_stubs(tmp_path, text, stubs):
+    _, listing, chains = base()
+    paths = {"def": tmp_path / "routed.def", "stubs": tmp_path / "spare_stubs.txt",
+             "list": tmp_path / "spares.txt", "chains": tmp_path / "scan_chains.txt"}
+    paths["def"].write_text(text)
+    paths["stubs"].write_text(stubs)
+    paths["list"].write_text(listing)
+    paths["chains"].write_text(chains)
+    run = subprocess.run([sys.executable, str(SCRIPT), str(paths["def"]), "--list", str(paths["list"]),
+                          "--chains", str(paths["chains"]), "--stubs", str(paths["stubs"])],
+                         capture_output=True, text=True, cwd=ROOT)
+    print(run.stdout, run.stderr)
+    failed = set(re.findall(r"^\s+FAIL\s+(\S.*?)\s{2,}", run.stdout, re.M))
+    return run.returncode, run.stdout, failed
+
+
+def stub_rows(stubs):
+    return [line.split("\t") for line in stubs.splitlines()[2:] if line.strip()]
+
+
+def test_routed_base_has_every_stub(tmp_path):
+    status, output, failed = check_stubs(tmp_path, *routed())
+    assert status == 0 and not failed and re.search(r"PASS\s+pin stubs\s+\d+ M1 pins", output)
+
+
+def test_tie_stub_via_taken_off_fails(tmp_path):
+    text, stubs = routed()
+    instance, pin, net, x, y, far = next(row for row in stub_rows(stubs) if row[2].endswith("_tie"))
+    path = f"NEW M1 ( {x} {y} ) VIA12 ( {far} * )"
+    assert path in text
+    status, output, failed = check_stubs(tmp_path, text.replace(path, f"NEW M2 ( {x} {y} ) ( {far} * )", 1), stubs)
+    assert status == 1 and failed == {"pin stubs"} and f"no VIA12 at {x} {y}" in output
+
+
+def test_output_stub_net_renamed_fails(tmp_path):
+    text, stubs = routed()
+    instance, pin, net, *_ = next(row for row in stub_rows(stubs) if not row[2].endswith("_tie"))
+    text = re.sub(rf"^(\s*- ){re.escape(net)} ", rf"\g<1>{net}_other ", text, count=1, flags=re.M)
+    status, output, failed = check_stubs(tmp_path, text, stubs)
+    assert status == 1 and failed == {"pin stubs"} and f"not {net}" in output
+
+
+def test_unlisted_stub_fails(tmp_path):
+    text, stubs = routed()
+    lines = stubs.splitlines(keepends=True)
+    status, output, failed = check_stubs(tmp_path, text, "".join(lines[:2] + lines[3:]))
+    assert status == 1 and failed == {"pin stubs"} and "has no stub in the list" in output
