@@ -547,8 +547,8 @@ Spare-cell base and ECO 2
 
 The plans of ``csi_engine_x4_lp_spare`` and ``csi_engine_x4_lp_eco2`` were checked against the
 kit's cells, release 1.2's bench and the revision's routed layout before any design work. Rows
-Y1 to Y5 are the cases found on the plan, and Y6 to Y8 those found in the work. Runs B1 to B3 and
-C1 to C8 are in *Spare-cell base and ECO 2 runs*.
+Y1 to Y5 are the cases found on the plan, and Y6 to Y9 those found in the work. Runs B1 to B4 and
+C1 to C9 are in *Spare-cell base and ECO 2 runs*.
 
 .. list-table::
    :header-rows: 1
@@ -635,3 +635,20 @@ C1 to C8 are in *Spare-cell base and ECO 2 runs*.
      - Minor
      - The test counts spare flops apart.
      - ``make x4_lp_spare-scan-shift``.
+   * - Y9
+     - Found in C6: the ``frozen`` check, whose layers hold M1, counted 27 of ECO 2's nets as
+       M1 changes, each for VIA12s at places where the base had none. The base had no via on
+       an open output, and its tie nets met neighbouring inputs of one cell at vias 54 nm
+       apart on a track, which break M2's end-of-line rule once those inputs move to different
+       nets; the router then picked other access points. The VIA12s that matched a base via's
+       place were not counted, so the check judges shapes, not the mask alone.
+     - Critical
+     - The base draws a VIA12 and M2 stub on every M1 pin of every spare (6,240), spaced as
+       though each pin were on its own net, routes the tie nets to them and puts back any that
+       the final repair moves. The ECO reaches each pin of a changed net on M2 through the
+       base's VIA12, with block pins standing in for the cell pins while it routes, and a new
+       net driven by a spare keeps that output's stub net name. The ``tool:`` row that stood
+       for this item is removed.
+     - ``frozen`` on ECO 2, 16 of 16 items, nets rerouted 30 (C9); ``make eco2-mask-check``
+       (M1 and V1 unchanged); ``scripts/check_spares.py`` rule "pin stubs" and its three
+       broken-copy tests; ``make x4_lp_spare-wiring-test``.

@@ -815,9 +815,17 @@ master and place, and ``runs/spares_x4_lp_spare.png`` shows them on the placed b
      - at registers still over 20 um from a cluster, in the gaps between banks and at the
        pin channels' ends
 
+Every M1 pin of a spare has a stub in the base: a VIA12 on the pin and 27 nm of M2, spaced so
+that it stays legal once its pin is on a net of its own. An output's stub sits on a net of its
+own, ``spare_cNNN_ROLE_PIN``; an input's and the tie cell's output's are part of the tie net.
+``build/csi_engine_x4_lp_spare/spare_stubs.txt`` lists them (instance, pin, net, via place and
+far end, in database units). The scan flop's D, SI and SE are M2 pins and need none.
+
 To use a spare in a later ECO, clear ``dont_touch`` on it in the base's database, take its
-inputs off the cluster's tie net ``spare_cNNN_tie`` and connect them and its output, as
-``eco/eco2/flow/edit.tcl`` does. Unused inputs of a gate stay on the tie net, which is low,
+inputs off the cluster's tie net ``spare_cNNN_tie`` and connect them and its output, letting a
+new net that the spare drives keep the output's stub net name, and route the changed nets to
+the stubs on M2 and above, with the base's VIA12s kept, as ``eco/eco2/flow/edit.tcl`` and
+``eco/eco2/flow/route.tcl`` do. M1 and V1 then keep their masks. Unused inputs of a gate stay on the tie net, which is low,
 so a NAND or AND that needs fewer inputs takes a net twice. The spare flop is clocked already,
 from a leaf of ``clk`` (``clk_ring`` in two clusters beside the ring node), so it needs no tree
 work; its scan pins are tied, so a flop that must be in a chain needs rewiring of the chain as
@@ -843,9 +851,10 @@ ECO 2's masks
 -------------
 
 ECO 2 uses eight spares (two NOR4, an AND2 and an OR2 for each counter) and moves four pins.
-Its merged layout differs from the base's on M2, M3, M4, M5 and V1 to V4 only
+Its merged layout differs from the base's on M2, M3, M4, M5 and V2 to V4 only
 (``scripts/compare_masks.py``, ``make eco2-mask-check``). A spin of the base to ECO 2 needs new
-masks for those eight layers and keeps every other mask: the base layers, M1, V0, and V5 to M9.
+masks for those seven layers and keeps every other mask: the base layers, M1, V0, V1, and V5 to
+M9.
 
 Estimates
 =========

@@ -38,6 +38,12 @@ Changes from 1.4
   (Batura-CSI interface, Configuration ring). The bench of ECO 2 expects the saturating values in
   the ring case and adds the case ``report_counts``.
 * The scan shift test counts spare flops apart from the chains.
+* Stubs on the spare pins: the base's routing stage draws a VIA12 and M2 stub on every M1 pin of
+  every spare (``x4_lp_spare/flow/stubs.tcl``, with the base's own detailed-routing and final
+  scripts), and ECO 2 reaches the pins of its changed nets through the base's VIA12s, so that M1
+  and V1 keep their masks and the ``frozen`` check passes (review row Y9). The spare check gains
+  the rule "pin stubs"; the wiring count (``tools/layout_hooks.tcl``) sets apart the faults at a
+  level's listed stub joints; ``scripts/power_parts.py`` splits a run's workload power by part.
 
 Figures of the new levels, runs B2 and C7
 -----------------------------------------

@@ -1785,6 +1785,36 @@ The floorplan checks (``scripts/check_spares.py``) allow 25 um from any register
 cluster. In the base the worst register lies 20.0 um from one
 (``u_snap_ingest.in_data[25]``, cluster c028), and 95% lie within 16.1 um.
 
+Pin stubs
+---------
+
+An ASAP7 cell's pins lie on M1, so a wire reaches one through a VIA12 whose M1 enclosure is an
+M1 shape. A metal-only change that keeps M1 as it is can only start from VIA12s that the base
+already has, and each must stand clear of its neighbours once the pins around it are on other
+nets. Two things in a plain base stop that: an open output has no via at all, and the router
+lands the tie net on neighbouring inputs of one cell at vias 54 nm apart on one track, which is
+legal on one net and breaks the M2 end-of-line rule (31 nm) once two of those inputs move to two
+new nets. ECO 2's first mapping on such a base drew 27 nets' new VIA12s on M1 for that reason.
+
+The base therefore draws a stub on every M1 pin of every spare: a VIA12 on one of the pin's
+access points and 27 nm of M2 beyond it (M2's minimum area needs 37 nm of wire; the via's
+enclosure gives 28). The routing stage (``x4_lp_spare/flow/stubs.tcl``, called from
+``x4_lp_spare/flow/detail_route.tcl``) places them before the router runs, at the access point
+nearest the preferred one where each keeps 32 nm end to end from every other stub on its track
+and either runs alongside a stub on the next track or keeps 20 nm from its corner, as though
+every pin were on a net of its own. The scan flop's D, SI and SE have M2 shapes of their own and
+need none. That gives 6,240 stubs: 1,872 on the open outputs, each on a net of its own named
+``spare_cNNN_ROLE_PIN`` (``dont_touch``), and 4,368 on the tie nets' pins. While the router
+runs, a block pin on each stub's M2 stands in for its cell pin, so that it routes the tie nets
+to the stubs and every other net around them; then the cell pins go back on their nets and the
+stubs join their wiring. The final stage's repair moves wires beside some stubs (87 on 22 nets
+in the base), and it routes those nets to the listed stubs again in the same way.
+``build/csi_engine_x4_lp_spare/spare_stubs.txt`` lists every stub (instance, pin, net, via and
+far end), for the floorplan check and for the ECO.
+
+The stubs' open ends, and the places where the router's wires lie over a stub, are faults of
+wiring by design: the wiring count sets them apart by that list, and finds none elsewhere.
+
 Cost
 ----
 
@@ -1900,18 +1930,28 @@ Edit and routing
 The edit stage (``eco/eco2/flow/edit.tcl``) reads the base's routed database, clears
 ``dont_touch`` on each spare that it uses before rewiring it (the database refuses to connect or
 disconnect a pin of a ``dont_touch`` instance), moves its inputs off the tie net, connects the
-moved pins and takes the wires off the 30 changed nets. A gate left with no load would be
-disconnected and set ``dont_touch`` as a spare. A changed net with wiring on M6 or M7 would have
-to keep it, with only its new branch routed; the stage does not do that and stops on such a net
-instead. None of ECO 2's changed nets reaches above M5 in the base. No cell is added, removed, moved or resized.
+moved pins and takes the wires off the 30 changed nets. A new net that a spare output drives
+takes the name of that output's stub net (``spare_c041_nor4_0_y`` for the reports sent count's
+first half of full, and so on), which keeps its stub and gains the loads, so that no net of the
+base is removed. The stage records where each pin of a changed net meets its net in the base:
+a spare pin's stub from the base's list, and the VIA12s that land on any other cell's pin. A pin
+without one would need a new M1 shape, and the stage stops on it. A gate left with no load would
+be disconnected and set ``dont_touch`` as a spare. A changed net with wiring on M6 or M7 would
+have to keep it, with only its new branch routed; the stage does not do that and stops on such a
+net instead. None of ECO 2's changed nets reaches above M5 in the base. No cell is added,
+removed, moved or resized.
 
 The router would move neighbours and clock trunks if it were let loose on the routed database.
 The route stage (``eco/eco2/flow/route.tcl``) therefore reads the edited DEF in a scratch
 session, turns every other net's wires into special wiring, which the router keeps and routes
-around, and routes only the 30 changed nets on M2 to M5. ``scripts/eco_splice.py`` splices
-their wiring into the edited DEF, and the final stage (``eco/eco2/flow/final.tcl``) reads it,
-sets ``dont_touch`` again on the free spares and checks wiring, rules, antennas and the
-layers of every changed net.
+around, and routes only the 30 changed nets on M2 to M5. Each of their 252 pin connections on M1
+is taken off for the session, and a block pin on the base VIA12's M2 enclosure (with the stub's
+M2 on a spare pin) stands in for it, so that the router reaches every pin on M2 and draws no
+VIA12. The scan flop's pins on M2 stay as they are. ``scripts/eco_splice.py`` splices the new
+wiring into the edited DEF with the base's VIA12s and stubs put back, and the final stage
+(``eco/eco2/flow/final.tcl``) reads it, sets ``dont_touch`` again on the free spares, their tie
+nets and the open outputs' stub nets, and checks wiring, rules, antennas and the layers of every
+changed net.
 
 .. list-table::
    :header-rows: 1
@@ -1924,21 +1964,16 @@ layers of every changed net.
    * - 2
      - cut nets, which lose their sinks to the OR2 and gain its input
    * - 8
-     - new nets of full, its halves and the new enables
+     - stub nets of the used spares' outputs: full, its halves and the new enables
    * - 4
      - tie nets of the clusters whose spares are used
 
 Changed masks
 -------------
 
-The ECO's merged layout differs from the base's only on M2, M3, M4, M5 and V1 to V4
-(``scripts/compare_masks.py``). M1 keeps its mask: the ECO's VIA12s add nine M1 enclosures, and
-each lies inside a pin's M1 shape, so the merged M1 area is unchanged. M6 to M9, V0 and V5 to
-V8, the cells and the fill are the base's. A spin of the base needs the eight masks of those
-layers and no other.
-
-The sign-off command's ``frozen`` check, whose layers hold M1, counts each new VIA12 on a pin
-as an M1 change, although the M1 mask is unchanged. No metal-only change can reach a spare's
-pins without new VIA12s, so the item stands as a ``tool:`` row of ``signoff/pending``, with the
-layer comparison of the merged layouts in its place. ECO 2 is therefore signed off as OPEN on
-that one item.
+The ECO's merged layout differs from the base's only on M2, M3, M4, M5 and V2 to V4
+(``scripts/compare_masks.py``). M1 and V1 keep their masks, since every VIA12 that the changed
+nets use is one that the base has at the same place. M6 to M9, V0 and V5 to V8, the cells and
+the fill are the base's. A spin of the base needs the seven masks of those layers and no other.
+The sign-off command's ``frozen`` check, whose layers hold M1, V0, V5 to V8 and M6 to M9, passes
+on every item.

@@ -439,6 +439,17 @@ specification's clock uncertainty. Area is the standard-cell area of the placed 
      - 0
      - 99,159
      - 13,886
+   * - B4
+     - efd52b9
+     - spare-cell base with stubs on every spare pin, signed off and recorded
+     - 4
+     - +17.0
+     - 0
+     - +11.9 ps
+     - none
+     - 0
+     - 99,153
+     - 13,885
 
 P1 and P2 ran on 05f86a7 with the configuration ring's RTL as it stood before its commit
 (48f4944), which changed it only in the register write of the report shapes. P3 likewise ran

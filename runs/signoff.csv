@@ -71,32 +71,32 @@ csi_engine_x4_lp,timed_endpoints,101644
 csi_engine_x4_lp,wire_length_um,660444
 csi_engine_x4_lp,workload_power_mw,71.6035
 csi_engine_x4_lp_eco2,bench_candidate_cycles,512
-csi_engine_x4_lp_eco2,cell_area_um2,13885.7
+csi_engine_x4_lp_eco2,cell_area_um2,13885.4
 csi_engine_x4_lp_eco2,core_area_um2,47731
 csi_engine_x4_lp_eco2,die_area_um2,49645.7
 csi_engine_x4_lp_eco2,excepted_endpoints,582
 csi_engine_x4_lp_eco2,exceptions,9
-csi_engine_x4_lp_eco2,hold_slack_ns,0.011891
+csi_engine_x4_lp_eco2,hold_slack_ns,0.011892
 csi_engine_x4_lp_eco2,max_delays_ns,0.833
 csi_engine_x4_lp_eco2,period_ns,0.833
-csi_engine_x4_lp_eco2,power_mw,143.865
-csi_engine_x4_lp_eco2,setup_slack_ns,0.018551
+csi_engine_x4_lp_eco2,power_mw,143.867
+csi_engine_x4_lp_eco2,setup_slack_ns,0.016954
 csi_engine_x4_lp_eco2,synth_cells,84728
 csi_engine_x4_lp_eco2,timed_endpoints,101644
-csi_engine_x4_lp_eco2,wire_length_um,663259
-csi_engine_x4_lp_eco2,workload_power_mw,71.8651
+csi_engine_x4_lp_eco2,wire_length_um,663493
+csi_engine_x4_lp_eco2,workload_power_mw,71.8668
 csi_engine_x4_lp_spare,bench_candidate_cycles,512
-csi_engine_x4_lp_spare,cell_area_um2,13885.7
+csi_engine_x4_lp_spare,cell_area_um2,13885.4
 csi_engine_x4_lp_spare,core_area_um2,47731
 csi_engine_x4_lp_spare,die_area_um2,49645.7
 csi_engine_x4_lp_spare,excepted_endpoints,582
 csi_engine_x4_lp_spare,exceptions,9
-csi_engine_x4_lp_spare,hold_slack_ns,0.011891
+csi_engine_x4_lp_spare,hold_slack_ns,0.011892
 csi_engine_x4_lp_spare,max_delays_ns,0.833
 csi_engine_x4_lp_spare,period_ns,0.833
-csi_engine_x4_lp_spare,power_mw,143.865
-csi_engine_x4_lp_spare,setup_slack_ns,0.018481
+csi_engine_x4_lp_spare,power_mw,143.866
+csi_engine_x4_lp_spare,setup_slack_ns,0.016954
 csi_engine_x4_lp_spare,synth_cells,85106
 csi_engine_x4_lp_spare,timed_endpoints,101644
-csi_engine_x4_lp_spare,wire_length_um,663050
-csi_engine_x4_lp_spare,workload_power_mw,71.8646
+csi_engine_x4_lp_spare,wire_length_um,663283
+csi_engine_x4_lp_spare,workload_power_mw,71.8662

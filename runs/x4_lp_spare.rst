@@ -8,7 +8,7 @@ the STATUS3 counters saturate. Figures are the sign-off command's unless a proje
 named, at SS in func for setup and at FF in both modes for hold, and power on the workload at
 TT.
 
-B1 to B3: the base
+B1 to B4: the base
 ==================
 
 B1 is the first run, through routing, from the files of commit 8e1382e (``make
@@ -87,7 +87,69 @@ Two spare flops (clusters c082, over the ring node, and c083, added for reach be
 always on the nearest leaf: the farthest lies 33.2 um from its leaf buffer
 (``spare_c001_flop``), so an ECO that uses it must time its clock as routed.
 
-C1 to C8: ECO 2
+B4: the base with stubs on the spare pins
+-----------------------------------------
+
+B1 to B3 are the base before the stubs (routed DEF 4e8593ae), on which ECO 2 failed the
+``frozen`` check on M1 (C6 to C8, below). B4 is the base with a VIA12 and M2 stub on every M1
+pin of every spare (specification, Pin stubs), from a clean build of commit efd52b9's files:
+``make x4_lp_spare-signoff SIGNOFF_ARGS=--record``. Placement, the tree and global routing are
+B2's to the bit (the same global-route summary); detailed routing places 6,240 stubs, 724 of
+them off their pin's preferred access point, and the final stage routes again the 22 nets whose
+87 stubs its repair had moved. Routed DEF 0c687e93, rebuilt equal by the run's own DEF-hash
+check. ``SIGNOFF PASS csi_engine_x4_lp_spare: 28 passed`` (``signoff_x4_lp_spare.txt``), and
+every project check passed, the spare check with its new rule ``pin stubs`` among them
+(``spares_x4_lp_spare.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - B2 (no stubs)
+     - B4 (stubs)
+   * - Cells: placed; routed
+     - 93,375; 99,159
+     - 93,375; 99,153
+   * - Utilization, placed and routed; SLVT share routed
+     - 61.9% and 62.9%; 8.2%
+     - 61.9% and 62.9%; 8.2%
+   * - Setup, func SS; TNS
+     - +18.5 ps; 0
+     - +17.0 ps (``scan_in[5]`` into ``u_cfg_ring.forward_valid``); 0
+   * - Hold at FF, func and shift
+     - +11.9 ps
+     - +11.9 ps
+   * - ``clk`` insertion at SS, min, mean and max; late max and skew
+     - 238.0, 248.4 and 264.6 ps; 283.7 and 25.6 ps
+     - 238.3, 248.6 and 264.8 ps; 284.0 and 25.5 ps
+   * - ``clk`` at FF, late max and late skew
+     - 193.0 and 31.7 ps
+     - 193.0 and 31.6 ps
+   * - Workload power; for IR
+     - 71.9 mW; 143.9 mW
+     - 71.9 mW; 143.9 mW
+   * - IR drop, VDD and VSS; sensor pins
+     - 0.99% and 1.06%; 0.70% and 0.80%
+     - 0.99% and 1.06%; 0.70% and 0.80%
+   * - Sensor interface, worst hold at FF
+     - 17.2 ps
+     - 17.3 ps
+   * - Wire length (signal nets)
+     - 663,050 um
+     - 663,283 um
+   * - Wiring faults away from the listed stub joints; router markers
+     - 0; 0
+     - 0 (5,458 at the joints); 0
+
+``python3 scripts/power_parts.py build/signoff/csi_engine_x4_lp_spare/power/instances.tsv`` on
+B4 splits the workload's instances into SRAMs and sensor 21.87 mW, registers 27.67, clock tree
+and gates 11.59, combinational 10.08 and spares 0.15 mW, with 4.22 mW of leakage in them; the
+power check adds the sensor's stated 0.5 mW to reach 71.9 mW. The clock report is
+``clock_report_x4_lp_spare.txt``, the sensor, crossbar and worst paths
+``timing_x4_lp_spare.txt`` and the drop by column ``ir_columns_x4_lp_spare.txt``, all of B4.
+
+C1 to C9: ECO 2
 ===============
 
 C1 to C5 are runs of the ECO stage on B2's routed database (``make eco2-final``), each judged on
