@@ -776,8 +776,8 @@ cells, and ``csi_engine_x4_lp_eco2`` (release 1.5) is that base with the STATUS3
 to saturate in metal alone. Both replace ``csi_engine_x4`` at the chip as the revision does: the
 cell name, the ports, the outline, every pin's layer and rectangle, the M9 straps, the bumps,
 the constraints and the sensor stay as in release 1.2, and each level's LEF equals release
-1.2's. The base's figures come from run B2 (routed DEF 4e8593ae) and the ECO's from runs C6
-and C7 (routed DEF 753907ec).
+1.2's. The base's figures come from run B4 (routed DEF 0c687e93) and the ECO's from run C9
+(routed DEF a46ea37e).
 
 Function
 --------
@@ -837,9 +837,9 @@ Figures
 
 Both levels draw 71.9 mW on the workload at TT and are signed off at 143.9 mW for the chip's IR
 analysis, with a drop of 0.99% on ``VDD`` and 1.06% on ``VSS`` and 0.70% and 0.80% at the
-sensor's pins. The ``clk`` insertion over every flop, SRAM and the sensor pin is 238.0 to 264.6
-ps at SS (late at most 283.7 ps, skew 25.6 ps) and 150.1 to 178.8 ps at FF, 2.7 ps earlier in
-the mean than the revision's, and the sensor interface's worst hold margin is 17.2 ps at FF
+sensor's pins. The ``clk`` insertion over every flop, SRAM and the sensor pin is 238.3 to 264.8
+ps at SS (late at most 284.0 ps, skew 25.5 ps) and 150.2 to 178.8 ps at FF, and the sensor
+interface's worst hold margin is 17.3 ps at FF
 (``runs/clock_report_x4_lp_spare.txt``, ``runs/timing_x4_lp_spare.txt``). ECO 2 leaves the clock
 tree and every pin as the base has them, so its interface timing is the base's; take its Liberty
 and SPEF for the counters' paths. ``make x4_lp_spare-handoff`` and ``make eco2-handoff`` write the

@@ -11,9 +11,10 @@ been run. It adds two levels of the low-power revision, each a drop-in replaceme
 constraints:
 
 * ``csi_engine_x4_lp_spare``, the revision laid out again with 104 clusters of spare cells, as
-  the base that goes to the fab (run B2, routed DEF 4e8593ae, ``x4_lp_spare/released_def.sha256``);
+  the base that goes to the fab, with a stub on every spare pin (run B4, routed DEF 0c687e93,
+  ``x4_lp_spare/released_def.sha256``);
 * ``csi_engine_x4_lp_eco2``, that base with one functional change in metal alone: the STATUS3
-  counters saturate at 255 in place of wrapping (runs C6 and C7, routed DEF 753907ec,
+  counters saturate at 255 in place of wrapping (run C9, routed DEF a46ea37e,
   ``eco/eco2/released_def.sha256``).
 
 Releases 1.0 to 1.4 are unchanged in it, and their routed DEFs keep the hashes 592ff5fb,
@@ -23,7 +24,7 @@ Changes from 1.4
 ----------------
 
 * The spare-cell base, with its specification (Spare-cell base), its integration notes and spare
-  map, its review rows (Y1 to Y8) and its sign-off configuration and locked limits
+  map, its review rows (Y1 to Y9) and its sign-off configuration and locked limits
   (``signoff/csi_engine_x4_lp_spare.toml``). The spare stage (``x4_lp_spare/flow/spares.tcl``)
   runs inside placement after scan stitching; ``scripts/check_spares.py`` checks the spares'
   mix, keep-outs, ties, chains and placement and every register's reach to a cluster.
@@ -45,7 +46,7 @@ Changes from 1.4
   the rule "pin stubs"; the wiring count (``tools/layout_hooks.tcl``) sets apart the faults at a
   level's listed stub joints; ``scripts/power_parts.py`` splits a run's workload power by part.
 
-Figures of the new levels, runs B2 and C7
+Figures of the new levels, runs B4 and C9
 -----------------------------------------
 
 .. list-table::
@@ -53,14 +54,14 @@ Figures of the new levels, runs B2 and C7
    :widths: 34 33 33
 
    * - Figure
-     - Base (B2)
-     - ECO 2 (C7)
+     - Base (B4)
+     - ECO 2 (C9)
    * - Sign-off
-     - SIGNOFF PASS, 28 checks; with the release bars (B3) 29
-     - SIGNOFF OPEN, 29 checks passed; ``frozen`` open on ``layer/M1`` (``tool:`` row)
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks, ``frozen`` 16 of 16 items
    * - Setup, func SS; hold at FF
-     - +18.5 ps; +11.9 ps
-     - +18.6 ps; +11.9 ps
+     - +17.0 ps; +11.9 ps
+     - +17.0 ps; +11.9 ps
    * - Power on the workload; for IR
      - 71.9 mW; 143.9 mW
      - 71.9 mW; 143.9 mW
@@ -68,17 +69,20 @@ Figures of the new levels, runs B2 and C7
      - VDD 0.99%, VSS 1.06%; 0.70% and 0.80%
      - as the base
    * - ``clk`` late insertion and skew at SS
-     - 283.7 and 25.6 ps
+     - 284.0 and 25.5 ps
      - as the base
    * - Cells
-     - 85,106 synthesized, 99,159 routed, 1,976 of them spares
+     - 85,106 synthesized, 99,153 routed, 1,976 of them spares
      - 0 added, removed, moved or resized; 8 spares used
-   * - Register to nearest cluster
-     - worst 20.0 um, 95th percentile 16.1 um
+   * - Register to nearest cluster; pin stubs
+     - worst 20.0 um, 95th percentile 16.1 um; 6,240
      - 
    * - Nets rerouted; masks changed
      - 
-     - 30; M2 to M5 and V1 to V4
+     - 30; M2 to M5 and V2 to V4
+   * - STATUS3 counters, setup at SS (base, ECO)
+     - +194.2 and +244.4 ps
+     - +142.5 and +171.1 ps
    * - SLVT share; utilization
      - 8.2%; 62.9% routed
      - 8.2%; 62.9% routed
@@ -89,20 +93,19 @@ Figures of the new levels, runs B2 and C7
 Known limits
 ------------
 
-* ECO 2's ``frozen`` check counts each VIA12 that the ECO lands on a cell pin as a change of
-  M1, though the M1 mask stays as the base's. The item is a ``tool:`` row of ``signoff/pending``,
-  the layer comparison of the merged layouts stands in, and ECO 2 is signed off as OPEN, so the
-  release bars fail at its level.
-* The release run of the seven levels has not been run.
-* The DRC deck samples windows: five draws covered 269 of the base's 525 windows with no judged
-  marker, and ECO 2's default draw 105; the other windows were not checked.
+* The release run of the seven levels has not been run, so the release is not made. ECO 2 was
+  not signed off with the release bars.
+* The DRC deck samples windows: five draws covered 269 of the base's 525 windows and three
+  draws 217 of ECO 2's, with no judged marker; the other windows were not checked.
 * The base holds 104 clusters and 1,976 spares, more than the 90 to 100 clusters and 1,500 cells
   first estimated, because 74 tiles have half their rows free and each cluster holds 19 cells.
 * Two spare flops are clocked by ``clk_ring``, and the tree builder did not always hang a spare
   flop on its nearest leaf (the farthest lies 33.2 um from its leaf buffer).
 * The ECO stage stops on a changed net that has wiring above M5, where it should keep that
   wiring and route only the new branch; none of ECO 2's 30 changed nets has such wiring, so the
-  case was not needed and is not built.
+  case was not needed and is not built. It routes each changed net anew from the base's VIA12s.
+* The stubs' open ends and the router's wires laid over them are faults of wiring by design
+  (5,458 in the base); the wiring count sets them apart by the base's stub list.
 * ECO 2's bench reads STATUS3 only between reports, its two counts never saturate on the same
   report, and its new case runs after the ring case in one run.
 * Every limit of release 1.4 holds for both levels.

@@ -1824,22 +1824,22 @@ Cost
 
    * - Figure
      - Revision (L2)
-     - Base (B2)
+     - Base (B4)
    * - Cells, placed
      - 91,397
      - 93,375
    * - Cells, routed
      - 96,924
-     - 99,159
+     - 99,153
    * - Utilization, placed and routed
      - 61.5% and 62.5%
      - 61.9% and 62.9%
    * - Standard-cell area
      - 13,683 um2
-     - 13,886 um2
+     - 13,885 um2
    * - Setup at SS, func
      - +6.0 ps
-     - +18.5 ps
+     - +17.0 ps
    * - Hold at FF, both modes
      - +10.0 ps
      - +11.9 ps
@@ -1849,7 +1849,8 @@ Cost
 
 The spares leak and load their tie cells only, so the workload power rises by 0.3 mW. The
 setup figure moved because the placer's result moved, not because of the spares, which hold no
-timed path.
+timed path. The stubs cost 233 um of signal wire (B2, the same placement without them: 663,050
+um; B4: 663,283 um) and 1.5 ps of setup.
 
 ECO 2: saturating STATUS3 counters
 ==================================

@@ -538,7 +538,13 @@ Spare and mask checks
 base passes, and each rule fails on a broken copy: a spare in the sensor keep-out or a macro
 halo, a spare output connected, an input off its tie net or on another cluster's, a flop's
 clock tied, a spare flop in a chain, the clusters near one register removed (1,021 registers
-over 25 um), a spare moved 10 um, resized, renamed to ``xp33``, missing or unlisted.
+over 25 um), a spare moved 10 um, resized, renamed to ``xp33``, missing or unlisted; on the
+routed base, a tie stub's VIA12 taken off, an output's stub net renamed and a stub left out of
+the list each fail the rule "pin stubs" (20 tests in all). ``make x4_lp_spare-wiring-test``
+(``tests/wiring/wiring_count.tcl``) runs the wiring count with the stubs' joints on the routed
+base, which gives 0 faults away from them, and on broken inputs: a list without one stub counts
+that stub's two open ends, a dangling M2 piece on a signal net counts, and a list without its
+net column stops the count.
 ``scripts/compare_masks.py`` passes a layout against itself and a copy with one M2 shape moved,
 naming M2, and fails a copy with one M6 shape moved (``tests/masks``). ``scripts/spare_usage.py``
 finds no spare used in the base against itself and one in a copy that rewires one, and fails on

@@ -450,6 +450,17 @@ specification's clock uncertainty. Area is the standard-cell area of the placed 
      - 0
      - 99,153
      - 13,885
+   * - C9
+     - efd52b9
+     - ECO 2 on B4's base, pins reached through the base's VIA12s, recorded
+     - 4
+     - +17.0
+     - 0
+     - +11.9 ps
+     - none
+     - 0
+     - 99,153
+     - 13,885
 
 P1 and P2 ran on 05f86a7 with the configuration ring's RTL as it stood before its commit
 (48f4944), which changed it only in the register write of the report shapes. P3 likewise ran
@@ -480,7 +491,9 @@ routing ended with 13 edges over the derated capacity, each with free tracks. C1
 ECO 2's stage on B2's routed database, whose figures are the stage's own on the router's
 extraction, C6 is the whole sign-off of C5's layout, C7 the same with the frozen item's
 ``tool:`` row in place, which ended in SIGNOFF OPEN, and C8 the same with the release bars, which
-failed on that item alone (``x4_lp_spare.rst``); the ECO's routing of
+failed on that item alone (``x4_lp_spare.rst``). B4 is the base with stubs on every spare pin,
+signed off and recorded, and C9 ECO 2 on it, signed off and recorded with ``frozen`` passed;
+they supersede B1 to B3 and C1 to C8. The ECO's routing of
 its changed nets ended with 10 edges over the derated capacity, each with free tracks.
 Cell area is the sign-off command's standard-cell area of the routed block, and placed cells its
 count of the routed block's instances from S1 on.
@@ -514,7 +527,8 @@ Records
   ``ir_columns_x4_lp.txt``), the sensor timing, crossbar and worst paths
   (``sensor_timing_x4_lp.txt``, ``crossbar_x4_lp.txt``, ``worst_paths_x4_lp.txt``), the
   command's summary (``signoff_x4_lp.txt``) and the routed picture (``route_x4_lp.png``).
-* ``x4_lp_spare.rst``: B1 to B3, the spare-cell base with its table against L2, and C1 to C8,
+* ``x4_lp_spare.rst``: B1 to B4, the spare-cell base with its tables against L2 and before the
+  stubs, and C1 to C9,
   ECO 2's mappings and its sign-offs, with the summaries (``signoff_x4_lp_spare.txt``,
   ``signoff_eco2.txt``), the spare check and map (``spares_x4_lp_spare.txt``,
   ``spares_x4_lp_spare.png``), the base's timing and clock reports (``timing_x4_lp_spare.txt``,

@@ -268,16 +268,76 @@ alarm latency and four-state reset simulations and the clock gate bench on the p
 ``eco2_nets.png`` shows the 30 rerouted nets and the used spares over the base, and
 ``eco2_nets_zoom.png`` their area.
 
+C9: ECO 2 on the base with pin stubs
+------------------------------------
+
+C6 to C8 showed that the ``frozen`` item ``layer/M1`` judges M1 shapes by place: of the 30
+changed nets, the three whose new VIA12 landed where the base had a via were not counted, and
+27 were. The ``tool:`` row that C7 and C8 ran with was therefore not a fault of the command, and
+it is removed. The cause was the base (review row Y9), which B4 mends with a stub on every
+spare pin; the ECO stage now reaches every pin of its changed nets on M2 through the base's
+VIA12s, and a new net that a spare drives keeps that output's stub net name (``spare_c041_nor4_0_y``
+and so on; the mapping report still gives the mapping's own names, ``eco2_*``).
+
+C9 is ``make eco2-signoff SIGNOFF_ARGS=--record`` at commit efd52b9's files on B4's routed
+database: a fresh patched synthesis, mapping, edit, routing of the 30 changed nets (252 pin
+connections met by block pins on the base's VIA12s) and the whole sign-off. Routed DEF
+a46ea37e. ``SIGNOFF PASS csi_engine_x4_lp_eco2: 29 passed`` (``signoff_eco2.txt``), with
+``frozen`` passing all 16 items, and every project check passed: equivalence with the patched
+RTL through its synthesis, the spare check (6,208 stubs of the unused spares in place), the
+mask comparison, the SRAM gate check, scan shift, the sensor timing and IR, the crossbar, the
+worst paths, the clock report, the simulations, the clock gate bench and the 37 saturation
+mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - B4 (base)
+     - C9 (ECO 2)
+   * - Cells added, removed, moved, resized
+     - 
+     - 0, 0, 0, 0
+   * - ``frozen`` items; nets rerouted
+     - 
+     - 16 of 16; 30 (goal at most 30), on M2 to M5 alone
+   * - Changed masks
+     - 
+     - M2, M3, M4, M5, V2, V3, V4 (M1 and V1 unchanged, ``masks_eco2.txt``)
+   * - Spares used
+     - 0 of 1,976
+     - 8 of 1,976 (``spares_eco2.txt``)
+   * - Setup, func SS; hold at FF
+     - +17.0 ps; +11.9 ps
+     - +17.0 ps; +11.9 ps
+   * - Reports sent, worst setup at SS and hold at FF into its bits
+     - +194.2 and +41.5 ps
+     - +142.5 and +47.7 ps
+   * - Reports omitted, worst setup at SS and hold at FF into its bits
+     - +244.4 and +34.9 ps
+     - +171.1 and +40.4 ps
+   * - Workload power; for IR
+     - 71.9 mW; 143.9 mW
+     - 71.9 mW; 143.9 mW
+
+The counters' figures come from ``make eco2-counter-timing`` on the router's extraction
+(``map_eco2.txt``). ``eco2_nets.png`` and ``eco2_nets_zoom.png`` are C9's rerouted nets over
+the base. C9 was not run with the release bars.
+
 DRC draws
 =========
 
-The sign-off's DRC deck runs on 105 of the die's 525 windows, drawn by its seed. On B2's routed
-DEF (4e8593ae) four further draws ran, each as::
+The sign-off's DRC deck runs on 105 of the die's 525 windows, drawn by its seed. On B4's routed
+DEF (0c687e93) four further draws ran, each as::
 
     signoff run -j 3 signoff/csi_engine_x4_lp_spare.toml --only drc --seed N --out build/signoff/xls_drc_seedN
 
-for N = 1 to 4. ``scripts/drc_windows.py`` tells the windows apart by the box around the via cuts
-of each window layout that the deck read (``drc/window*.gds`` of each run).
+for N = 1 to 4, and on C9's (a46ea37e) two, with ``signoff/csi_engine_x4_lp_eco2.toml`` and
+``--out build/signoff/e2_drc_seedN``. ``scripts/drc_windows.py`` tells the windows apart by the
+box around the via cuts of each window layout that the deck read (``drc/window*.gds`` of each
+run). The draws take the same windows on every layout of this outline; B2's five draws (before
+the stubs) covered the same 269.
 
 .. list-table::
    :header-rows: 1
@@ -287,38 +347,40 @@ of each window layout that the deck read (``drc/window*.gds`` of each run).
      - Windows (new)
      - Judged markers
      - Markers in rules that stock blocks break
-   * - B2 (default seed)
+   * - B4 (default seed)
      - 105 (105)
      - 0
-     - 103,071 in 15 rules
-   * - Seed 1
+     - 103,115 in 15 rules
+   * - B4, seed 1
      - 105 (73)
      - 0
-     - 107,532 in 15 rules
-   * - Seed 2
+     - 107,653 in 15 rules
+   * - B4, seed 2
      - 105 (39)
      - 0
-     - 103,316 in 15 rules
-   * - Seed 3
+     - 102,792 in 15 rules
+   * - B4, seed 3
      - 105 (32)
      - 0
-     - 104,569 in 15 rules
-   * - Seed 4
+     - 104,774 in 15 rules
+   * - B4, seed 4
      - 105 (20)
      - 0
-     - 105,416 in 15 rules
+     - 105,591 in 15 rules
+   * - C9 (default seed), seeds 1 and 2
+     - 105, 105, 105 (105, 73, 39)
+     - 0
+     - 103,115, 107,653 and 102,792 in 15 rules, the base's counts
 
-Together the five draws covered 269 of the 525 windows, and none found a marker of a class that a
-stock block doesn't break. ECO 2's whole sign-offs (C6 and C7) ran the default draw on its layout,
-with no judged marker. The other 256 windows of the base, and all but 105 of ECO 2's, were not
-checked by the deck.
+Together the base's five draws covered 269 of the 525 windows and ECO 2's three 217, and none
+found a marker of a class that a stock block doesn't break. The other 256 windows of the base
+and 308 of ECO 2 were not checked by the deck, and whether ECO 2's draws hold its rerouted nets
+was not checked.
 
 Not checked
 ===========
 
 * Every DRC window outside the draws above.
-* The ECO's ``frozen`` item ``layer/M1``, which the command fails although the M1 mask is
-  unchanged; the layer comparison of the merged layouts stands in for it.
 * ECO 2's stage timing (C1 to C5) is the router's extraction, not sign-off's; C6 and C7 give
   sign-off's figures for the block, and the counters' own figures are the router's.
 * The spare flops are not timed as used, since none is; an ECO that uses one must time its clock
