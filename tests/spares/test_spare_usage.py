@@ -213,6 +213,9 @@ def test_rewired_spare_is_used(spare_base, tmp_path):
     connect(lines, source_index, name, "B")
     load_index, load = net_line(lines, lambda words: not words[1].startswith("spare_") and words[1] != source
                                 and "PIN" not in words)
+    # The output leaves its stub net, as the ECO stage takes it off before connecting it elsewhere
+    stub_index, _ = net_line(lines, lambda words: words[1] == f"{name}_y")
+    disconnect(lines, stub_index, name, "Y")
     connect(lines, load_index, name, "Y")
     eco = tmp_path / "eco.def"
     eco.write_text("\n".join(lines) + "\n")
