@@ -57,7 +57,7 @@ Figures of the new levels, runs B4 and C9
      - Base (B4)
      - ECO 2 (C9)
    * - Sign-off
-     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks; with the release bars (B5) 29
      - SIGNOFF PASS, 29 checks, ``frozen`` 16 of 16 items
    * - Setup, func SS; hold at FF
      - +17.0 ps; +11.9 ps

@@ -450,6 +450,17 @@ specification's clock uncertainty. Area is the standard-cell area of the placed 
      - 0
      - 99,153
      - 13,885
+   * - B5
+     - 67c3d6b
+     - spare-cell base, B4's layout signed off with the release bars
+     - 4
+     - +17.0
+     - 0
+     - +11.9 ps
+     - none
+     - 0
+     - 99,153
+     - 13,885
    * - C9
      - efd52b9
      - ECO 2 on B4's base, pins reached through the base's VIA12s, recorded
@@ -492,7 +503,7 @@ ECO 2's stage on B2's routed database, whose figures are the stage's own on the 
 extraction, C6 is the whole sign-off of C5's layout, C7 the same with the frozen item's
 ``tool:`` row in place, which ended in SIGNOFF OPEN, and C8 the same with the release bars, which
 failed on that item alone (``x4_lp_spare.rst``). B4 is the base with stubs on every spare pin,
-signed off and recorded, and C9 ECO 2 on it, signed off and recorded with ``frozen`` passed;
+signed off and recorded, B5 the same with the release bars, and C9 ECO 2 on it, signed off and recorded with ``frozen`` passed;
 they supersede B1 to B3 and C1 to C8. The ECO's routing of
 its changed nets ended with 10 edges over the derated capacity, each with free tracks.
 Cell area is the sign-off command's standard-cell area of the routed block, and placed cells its

@@ -99,7 +99,10 @@ them off their pin's preferred access point, and the final stage routes again th
 87 stubs its repair had moved. Routed DEF 0c687e93, rebuilt equal by the run's own DEF-hash
 check. ``SIGNOFF PASS csi_engine_x4_lp_spare: 28 passed`` (``signoff_x4_lp_spare.txt``), and
 every project check passed, the spare check with its new rule ``pin stubs`` among them
-(``spares_x4_lp_spare.txt``).
+(``spares_x4_lp_spare.txt``). B5 signed off the same layout with the release bars (``signoff run
+-j 8 signoff/csi_engine_x4_lp_spare.toml --release --out build/signoff/xls_release`` at commit
+67c3d6b): ``SIGNOFF PASS csi_engine_x4_lp_spare: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``, with ``record`` passed against B4.
 
 .. list-table::
    :header-rows: 1
