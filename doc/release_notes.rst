@@ -106,6 +106,7 @@ Known limits
   case was not needed and is not built. It routes each changed net anew from the base's VIA12s.
 * The stubs' open ends and the router's wires laid over them are faults of wiring by design
   (5,458 in the base); the wiring count sets them apart by the base's stub list.
+* ``scripts/spare_usage.py`` does not flag a pin that a DEF puts on two nets.
 * ECO 2's bench reads STATUS3 only between reports, its two counts never saturate on the same
   report, and its new case runs after the ring case in one run.
 * Every limit of release 1.4 holds for both levels.

@@ -548,5 +548,8 @@ net column stops the count.
 ``scripts/compare_masks.py`` passes a layout against itself and a copy with one M2 shape moved,
 naming M2, and fails a copy with one M6 shape moved (``tests/masks``). ``scripts/spare_usage.py``
 finds no spare used in the base against itself and one in a copy that rewires one, and fails on
-a moved cell (``tests/spares/test_spare_usage.py``). The scan shift test counts the 104 spare
+a moved cell (``tests/spares/test_spare_usage.py``). With the stubs, the rewiring copy must take
+the spare's output off its stub net first: a copy that left it there put one pin on two nets, and
+the report named only the moved input (CI on commit b14b545). The script does not flag a pin on
+two nets; that weakness stands. The scan shift test counts the 104 spare
 flops apart and shifts through all 16 chains of the base and of the ECO.
