@@ -91,6 +91,8 @@ lp_steps() {
   step "revision: lock, design and bench" signoff run -j 4 signoff/csi_engine_x4_lp.toml \
     --only lock,design,bench --out build/signoff/csi_engine_x4_lp.ci
   step "revision: clock gate bench" make x4_lp-gate-bench
+  step "revision: held words load on their own domain's state" make x4_lp-launch-check
+  step "launch check fails on a held word that takes a reset" python3 tests/launch/run_launch.py
   step "revision: clock gate bench kills every held enable" make x4_lp-gate-mutants
   step "revision: synthesis" make x4_lp-synth
   step "revision: floorplan and placement" make x4_lp-place
@@ -141,6 +143,7 @@ spare_steps() {
   step "ECO 2: lock, design and bench" signoff run -j 4 signoff/csi_engine_x4_lp_eco2.toml \
     --only lock,design,bench --out build/signoff/csi_engine_x4_lp_eco2.ci
   step "ECO 2: bench kills every saturation mutant" make eco2-mutants
+  step "ECO 2: held words load on their own domain's state" make eco2-launch-check
   step "ECO 2: ECO stage on the base's routed database" make eco2-final
   step "ECO 2: routed DEF keeps its release 1.5 hash" make eco2-released-check
   step "ECO 2: layout check" python3 scripts/check_layout.py $eco2/reports/6_final_checks.txt \

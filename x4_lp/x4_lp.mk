@@ -5,7 +5,10 @@
 XLP := csi_engine_x4_lp
 XLP_BUILD := build/$(XLP)
 XLP_SRC := $(XLP_BUILD)/src
-XLP_PATCHES := $(X4_PATCHES) $(sort $(wildcard x4_lp/patches/*.patch))
+# Mends of the scheduler, the engines and the ring node's handshakes, and their bench, carried by the revision
+# and every level built on it
+FIX_PATCHES := $(sort $(wildcard fixes/patches/*.patch))
+XLP_PATCHES := $(X4_PATCHES) $(sort $(wildcard x4_lp/patches/*.patch)) $(FIX_PATCHES)
 XLP_SETTINGS := x4_lp/flow/settings.tcl
 # Layout scripts that take the place of the derivative's or the block's of the same name: release 1.2's signal pins
 # and the grid with added straps, as the speed grade places them, and the revision's own clock tree
@@ -104,6 +107,11 @@ x4_lp-released-check: $(XLP_SRC)/design.json $(XLP_ROOT)/flow/settings.tcl
 	if [ "$$expected" = "$$actual" ]; then echo "revision DEF: PASS: sha256 $$actual as at release 1.4"; \
 	else echo "revision DEF: FAIL: sha256 $$actual, release 1.4 has $$expected"; exit 1; fi
 
+# Held words of the ring node's handshakes, loaded on their own domain's state alone
+.PHONY: x4_lp-launch-check
+x4_lp-launch-check: $(XLP_SRC)/design.json
+	python3 scripts/check_launch.py $<
+
 # Whole sign-off of the revision from a fresh build, its hand-off views, then the project's own checks on it.
 # The drop-in check needs the derivative's views. Every check runs, and any failure fails the target.
 .PHONY: x4_lp-signoff
@@ -120,7 +128,8 @@ x4_lp-signoff:
 	signoff run -j $(XLP_THREADS) signoff/$(XLP).toml $(SIGNOFF_ARGS) 2>&1 | tee $(XLP_BUILD)/logs/signoff.log \
 	  || failed=$$((failed + 1)); \
 	for check in x4_lp-sensor-timing x4_lp-worst-paths x4_lp-clock-insertion x4_lp-crossbar-timing \
-	  x4_lp-check x4_lp-routed-check x4_lp-gate-check x4_lp-scan-shift x4_lp-sims x4_lp-gate-bench; do \
+	  x4_lp-check x4_lp-routed-check x4_lp-gate-check x4_lp-scan-shift x4_lp-sims x4_lp-gate-bench \
+	  x4_lp-launch-check; do \
 	  $(MAKE) $$check || { echo "revision sign-off: $$check failed"; failed=$$((failed + 1)); }; \
 	done; \
 	python3 scripts/sensor_ir.py build/signoff/$(XLP)/ir || failed=$$((failed + 1)); \

@@ -61,6 +61,11 @@ $(XLS_BUILD)/spares_%.png: $(XLS_BUILD)/%.def x4_lp_spare/flow/spare_picture.tcl
 x4_lp_spare-sims: $(XLS_SRC)/design.json
 	DESIGN=$(XLS_SRC)/design.json BENCH=$(XLS_SRC)/tb WORK=$(XLS_BUILD)/sims TOP=$(X4) tests/run_sims.sh
 
+# Held words of the ring node's handshakes, loaded on their own domain's state alone
+.PHONY: x4_lp_spare-launch-check
+x4_lp_spare-launch-check: $(XLS_SRC)/design.json
+	python3 scripts/check_launch.py $<
+
 x4_lp_spare-gate-bench: $(XLS_SRC)/design.json
 	DESIGN=$(XLS_SRC)/design.json BENCH=$(XLS_SRC)/tb WORK=$(XLS_BUILD)/gate_bench x4_lp/tests/run_clock_gate_bench.sh
 
@@ -123,7 +128,8 @@ x4_lp_spare-signoff:
 	  || failed=$$((failed + 1)); \
 	for check in x4_lp_spare-sensor-timing x4_lp_spare-worst-paths x4_lp_spare-clock-insertion \
 	  x4_lp_spare-crossbar-timing x4_lp_spare-check x4_lp_spare-routed-check x4_lp_spare-gate-check \
-	  x4_lp_spare-spare-check x4_lp_spare-scan-shift x4_lp_spare-sims x4_lp_spare-gate-bench; do \
+	  x4_lp_spare-spare-check x4_lp_spare-scan-shift x4_lp_spare-sims x4_lp_spare-gate-bench \
+	  x4_lp_spare-launch-check; do \
 	  $(MAKE) $$check || { echo "spare-cell base sign-off: $$check failed"; failed=$$((failed + 1)); }; \
 	done; \
 	python3 scripts/sensor_ir.py build/signoff/$(XLS)/ir || failed=$$((failed + 1)); \

@@ -213,184 +213,3 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  ]
  
  
-diff -ruN a/tb/csi_engine_tb.sv b/tb/csi_engine_tb.sv
---- a/tb/csi_engine_tb.sv
-+++ b/tb/csi_engine_tb.sv
-@@ -1614,46 +1614,33 @@
-     endcase
-   endtask
- 
--  // Main sequence
-+  // Cases of a run. A run can name a second case with +next=NAME, which runs after a second power-up,
-+  // so that the bench keeps to the twelve runs that sign-off allows. The SRAMs keep what the first case
-+  // wrote, so the second must load every codebook half that it reads, as every case does.
- 
--  initial begin : main
--    string folder;
--    bit finished;
--    int pc;
-+  int case_errors_before = 0;
- 
--    // Drive every input from time zero
--    rst_n = 1'b0;
--    rst_ring_n = 1'b0;
--    slot_strobe = 1'b0;
--    slot_symbol = '0;
--    ring_in = '0;
--    ring_in_valid = 1'b0;
--    scan_en = 1'b0;
--    scan_mode = 1'b0;
--    scan_in = '0;
--    droop_sensor_env::level = 8'hFF;
--    for (int i = 0; i < DESC_DEPTH; i++)
--      desc_stall[i] = 0;
--    for (int i = 0; i < EXPECT_DEPTH; i++)
--      expect_state[i] = 0;
--    reset_shadow();
-+  // Read the files of one case
-+  task automatic read_case(input string name);
-+    string folder;
-+    folder = {"tests/cases/", name, "/"};
-+    case_errors_before = errors;
- 
--    // Read the case
--    void'($value$plusargs("test=%s", test_name));
--    void'($value$plusargs("seed=%d", seed));
--    ce_random = ce_random ^ (seed * 32'h9E37_79B9);
--    desc_random = desc_random ^ (seed * 32'h85EB_CA6B);
--    rpt_random = rpt_random ^ (seed * 32'hC2B2_AE35);
--    ring_random = ring_random ^ (seed * 32'h27D4_EB2F);
--    alarm_random = alarm_random ^ (seed * 32'h1656_67B1);
--    folder = {"tests/cases/", test_name, "/"};
--    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
-+    // Mark the first script line, so that a case with no files fails rather than running the last case again
-+    script[0] = '1;
-+    expect_count = 0;
-     $readmemh({folder, "script.hex"}, script);
-     $readmemh({folder, "beats.hex"}, beats);
-     $readmemh({folder, "descs.hex"}, descs);
-     $readmemh({folder, "expect.hex"}, expects);
-+    if (script[0][127:120] !== OP_EXPECTS) begin
-+      fail($sformatf("no script for case %s in %s", name, folder));
-+      script[0] = {OP_END, 120'd0};
-+    end
-+  endtask
- 
--    // Power up with both resets, ring first out
-+  // Release the ring reset, then the core reset, as at power-up
-+  task automatic power_up();
-     repeat (6) @(posedge clk_ring);
-     #0.7;
-     rst_ring_n = 1'b1;
-@@ -1663,6 +1650,44 @@
-     powered = 1'b1;
-     ring_rx.delete();
-     ring_rx_cycle.delete();
-+  endtask
-+
-+  // Assert both resets after a case and put the bench's drivers and scoreboard back to their start
-+  task automatic power_down();
-+    wait (!release_busy);
-+    ring_drain_unexpected();
-+    @(negedge clk);
-+    #0.13;
-+    rst_n = 1'b0;
-+    cancel_expectations();
-+    ce_flush = 1'b1;
-+    desc_flush = 1'b1;
-+    @(posedge clk_ring);
-+    #0.9;
-+    rst_ring_n = 1'b0;
-+    reset_shadow();
-+    epoch = 0;
-+    rpt_mode = 0;
-+    rpt_low_left = 0;
-+    rpt_resume_mode = 0;
-+    alarm_pulses_left = 0;
-+    measure_done = 1'b0;
-+    held_write = 1'b0;
-+    scan_en = 1'b0;
-+    scan_mode = 1'b0;
-+    slot_strobe = 1'b0;
-+    droop_sensor_env::level = 8'hFF;
-+    for (int i = 0; i < DESC_DEPTH; i++)
-+      desc_stall[i] = 0;
-+    for (int i = 0; i < EXPECT_DEPTH; i++)
-+      expect_state[i] = 0;
-+    $display("cycle %0d: both resets asserted for the next case", cycle);
-+  endtask
-+
-+  // Run the script of the case read last, then check that every expected report came out
-+  task automatic run_case();
-+    bit finished;
-+    int pc;
- 
-     // Run the script
-     pc = 0;
-@@ -1687,12 +1712,65 @@
-     end
-     if (have_word0)
-       fail($sformatf("report word 0 %08h without word 1 at the end", word0));
-+    $display("cycle %0d: case %s ends with %0d errors", cycle, test_name, errors - case_errors_before);
-+  endtask
-+
-+  // Main sequence
-+
-+  initial begin : main
-+    string next_name;
-+    string names;
-+    bit chained;
-+
-+    // Drive every input from time zero
-+    rst_n = 1'b0;
-+    rst_ring_n = 1'b0;
-+    slot_strobe = 1'b0;
-+    slot_symbol = '0;
-+    ring_in = '0;
-+    ring_in_valid = 1'b0;
-+    scan_en = 1'b0;
-+    scan_mode = 1'b0;
-+    scan_in = '0;
-+    droop_sensor_env::level = 8'hFF;
-+    for (int i = 0; i < DESC_DEPTH; i++)
-+      desc_stall[i] = 0;
-+    for (int i = 0; i < EXPECT_DEPTH; i++)
-+      expect_state[i] = 0;
-+    reset_shadow();
-+
-+    // Read the case, and the one that follows it in the same run
-+    void'($value$plusargs("test=%s", test_name));
-+    chained = $value$plusargs("next=%s", next_name);
-+    void'($value$plusargs("seed=%d", seed));
-+    ce_random = ce_random ^ (seed * 32'h9E37_79B9);
-+    desc_random = desc_random ^ (seed * 32'h85EB_CA6B);
-+    rpt_random = rpt_random ^ (seed * 32'hC2B2_AE35);
-+    ring_random = ring_random ^ (seed * 32'h27D4_EB2F);
-+    alarm_random = alarm_random ^ (seed * 32'h1656_67B1);
-+    names = chained ? {test_name, " and ", next_name} : test_name;
-+    $display("test %s, seed %0d, clk period %0.3f ns", names, seed, period_ns);
-+    read_case(test_name);
-+
-+    // Power up with both resets, ring first out, and run the case
-+    power_up();
-+    run_case();
-+
-+    // Run the next case from a second power-up
-+    if (chained) begin
-+      power_down();
-+      test_name = next_name;
-+      read_case(test_name);
-+      power_up();
-+      run_case();
-+    end
-+
-     $display("cycle %0d: %0d beats, %0d descriptors, %0d report words, %0d reports",
-              cycle, ce_transfers, desc_transfers, rpt_words, reports_seen);
-     if (errors == 0)
-       $display("BENCH PASS");
-     else
--      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
-+      $display("BENCH FAIL: %0d errors in %s", errors, names);
-     $finish;
-   end
- 
