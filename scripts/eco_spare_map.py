@@ -19,6 +19,10 @@ MASK = (1 << WIDTH) - 1
 FULL_ROLES = {"or": ["nor4_0", "nor4_1", "and2"], "nor": ["nor4_0", "nor4_1", "and2"],
               "and": ["nor4_0", "nor4_1", "nand2"]}
 ENABLE_ROLES = {"or": ["or2"], "nor": ["nor2"], "and": ["and2"]}
+# An inverter on the cut whose output also leaves the bus's cone keeps the cut, and its output's sinks in the cone
+# take the enable's complement instead: a NOR2 of the low enable and full, an OR2 of the high enable's complement
+# and full, or a NAND2 of the high enable and not-full. It sits in the enable gate's cluster.
+COMPLEMENT_ROLES = {"or": ["nor2"], "nor": ["or2"], "and": ["nand2"]}
 
 
 def read_functions(libraries):
@@ -335,6 +339,9 @@ def main():
     spares = read_spares(arguments.spares)
     used_spares = set()
     plans = []
+    aliases = {}
+    for alias in base.assigns:
+        aliases.setdefault(base.resolve(alias), []).append(alias)
     for group, members in sorted(groups.items()):
         members = sorted(members, key=lambda name: bus(name)[1])
         if len(members) != 8:
@@ -348,58 +355,104 @@ def main():
                 result &= ~value(net)
             return result & MASK
 
+        def net_sinks(net):
+            return base.sinks.get(net, []) + [sink for alias in aliases.get(net, [])
+                                              for sink in base.sinks.get(alias, [])]
+
+        def cone_sinks(net):
+            return [(cell, pin) for cell, pin in net_sinks(net) if cell in cone_cells or cell in members]
+
+        def shared_inverter(cell, pin):
+            """Output net of an inverter that also drives cells outside the cone, else None."""
+            if pin != "A" or base.library[base.cells[cell]["master"]]["outputs"].get("Y") != "!A":
+                return None
+            output = base.resolve(base.cells[cell]["pins"].get("Y", ""))
+            ports = [alias for alias in [output] + aliases.get(output, []) if base.ports.get(alias) == "output"]
+            outside = [sink for sink in net_sinks(output) if sink[0] not in cone_cells and sink[0] not in members]
+            return output if (outside or ports) and cone_sinks(output) else None
+
+        def gated(polarity, net):
+            if polarity == "high":
+                return lambda value: value(net) & ~full(value) & MASK
+            return lambda value: (value(net) | full(value)) & MASK
+
+        def inverse(polarity, net):
+            function = gated(polarity, net)
+            return lambda value: ~function(value) & MASK
+
+        # Try each net as the cut, and where that fails, again with shared inverters left on the net
         others = [name for name in shared if name not in changed]
         found = []
         for net in sorted(cone_nets):
-            pins = [(cell, pin) for cell, pin in base.sinks.get(net, []) if cell in cone_cells or cell in members]
-            for alias in base.assigns:
-                if base.resolve(alias) == net:
-                    pins += [(cell, pin) for cell, pin in base.sinks.get(alias, [])
-                             if cell in cone_cells or cell in members]
+            pins = cone_sinks(net)
             if not pins:
                 continue
+            inverters = {}
+            for cell, pin in pins:
+                output = shared_inverter(cell, pin)
+                if output:
+                    inverters[(cell, pin)] = output
+            kept = [sink for sink in pins if sink not in inverters]
+            inverted = [sink for output in inverters.values() for sink in cone_sinks(output)]
             for polarity in ("low", "high"):
-                if polarity == "high":
-                    overrides = {pin: (lambda value, net=net: value(net) & ~full(value) & MASK) for pin in pins}
-                else:
-                    overrides = {pin: (lambda value, net=net: (value(net) | full(value)) & MASK) for pin in pins}
+                overrides = {pin: gated(polarity, net) for pin in pins}
+                value = base.simulate(leaves, overrides)
+                if not mismatches(value, members) and not mismatches(value, others):
+                    found.append((polarity, net, pins, {}))
+                    continue
+                if not inverters:
+                    continue
+                overrides = {pin: gated(polarity, net) for pin in kept}
+                overrides.update({pin: inverse(polarity, net) for pin in inverted})
                 value = base.simulate(leaves, overrides)
                 if mismatches(value, members) or mismatches(value, others):
                     continue
-                found.append((polarity, net, pins))
+                found.append((polarity, net, kept, {"inverters": inverters, "pins": inverted}))
         if not found:
             sys.exit(f"eco map: no enable net of {group} gives the saturating counter")
         say(f"{group}: {len(found)} enable cuts give the saturating counter: "
-            + ", ".join(f"{net} ({polarity}, {len(pins)} sinks)" for polarity, net, pins in found))
+            + ", ".join(f"{net} ({polarity}, {len(pins)} sinks"
+                        + (f", {len(split['pins'])} past {', '.join(sorted(set(split['inverters'].values())))}"
+                           if split else "") + ")"
+                        for polarity, net, pins, split in found))
 
         # Prefer a low enable, which an OR2 of full replaces, read from a register output of the same value where
-        # one exists and else from the enable itself
+        # one exists and else from the enable itself. A cut past shared inverters needs one more gate, so it is
+        # taken only where no plain cut serves.
         base_value = base.simulate(leaves)
         choice = None
-        for polarity, net, pins in found:
-            if polarity != "low":
-                continue
-            target = base_value(net)
-            sources = sorted(leaf for leaf in cone_nets if base.driver_cell(leaf)
-                             and SEQUENTIAL.match(base.cells[base.driver_cell(leaf)]["master"])
-                             and base_value(leaf) == target)
-            choice = ("or", net, pins, sources[0] if sources else net)
-            break
-        if choice is None:
-            for polarity, net, pins in sorted(found, key=lambda item: len(item[2])):
-                if polarity != "high":
+        for candidates in ([item for item in found if not item[3]], [item for item in found if item[3]]):
+            for polarity, net, pins, split in candidates:
+                if polarity != "low":
                     continue
-                driver = base.driver_cell(net)
-                complement = None
-                if driver and base.library[base.cells[driver]["master"]]["outputs"].get("Y") == "!A":
-                    complement = base.resolve(base.cells[driver]["pins"]["A"])
-                choice = ("nor" if complement else "and", net, pins, complement)
+                target = base_value(net)
+                sources = sorted(leaf for leaf in cone_nets if base.driver_cell(leaf)
+                                 and SEQUENTIAL.match(base.cells[base.driver_cell(leaf)]["master"])
+                                 and base_value(leaf) == target)
+                choice = ("or", net, pins, sources[0] if sources else net, split)
+                break
+            if choice is None:
+                for polarity, net, pins, split in sorted(candidates,
+                                                         key=lambda item: len(item[2]) + len(item[3].get("pins", []))):
+                    if polarity != "high":
+                        continue
+                    driver = base.driver_cell(net)
+                    complement = None
+                    if driver and base.library[base.cells[driver]["master"]]["outputs"].get("Y") == "!A":
+                        complement = base.resolve(base.cells[driver]["pins"]["A"])
+                    choice = ("nor" if complement else "and", net, pins, complement, split)
+                    break
+            if choice is not None:
                 break
         if choice is None:
             sys.exit(f"eco map: {group} has only low enable cuts with no register source")
-        form, net, pins, complement = choice
+        form, net, pins, complement, split = choice
         say(f"{group}: cut {net}, {form.upper()}2 form, at " + ", ".join(f"{cell}/{pin}" for cell, pin in pins)
             + (f", reading {complement}" if complement else ""))
+        for (cell, pin), output in sorted(split.get("inverters", {}).items()):
+            say(f"{group}: {cell}/{pin} stays on {net}, since {output} also leaves the cone, and a "
+                f"{COMPLEMENT_ROLES[form][0].upper()} gives the complement to "
+                + ", ".join(f"{sink}/{sink_pin}" for sink, sink_pin in cone_sinks(output)))
 
         # Take the NOR4 pair from the cluster nearest the counter's registers, and the enable's gates from the one
         # nearest the enable's sinks
@@ -424,10 +477,13 @@ def main():
             return cluster
 
         full_cluster = nearest(FULL_ROLES[form], [places[name] for name in members], "full detect")
-        enable_cluster = nearest(ENABLE_ROLES[form], [places[cell] for cell, _ in pins], "enable gate")
+        inverted = split.get("pins", [])
+        roles = (ENABLE_ROLES[form] if pins else []) + (COMPLEMENT_ROLES[form] if inverted else [])
+        enable_cluster = nearest(roles, [places[cell] for cell, _ in pins + inverted],
+                                 "enable gates" if inverted else "enable gate")
         plans.append({"group": group, "members": members, "qn": qn_nets, "net": net, "pins": pins,
-                      "full_cluster": full_cluster, "enable_cluster": enable_cluster, "form": form,
-                      "complement": complement})
+                      "inverted": inverted, "full_cluster": full_cluster, "enable_cluster": enable_cluster,
+                      "form": form, "complement": complement})
 
     # Build each bus's gates on the spares
     gate_edits = []
@@ -436,30 +492,32 @@ def main():
         full = spares[plan["full_cluster"]]["cells"]
         gate = spares[plan["enable_cluster"]]["cells"]
         tag = f"{arguments.prefix}_{plan['group'].split('.')[-1]}"
-        low, high, enable = f"{tag}_full_low", f"{tag}_full_high", f"{tag}_enable"
+        low, high, enable, not_enable = f"{tag}_full_low", f"{tag}_full_high", f"{tag}_enable", f"{tag}_not_enable"
         qn = plan["qn"]
         edits = [
             (full["nor4_0"]["name"], {"A": qn[0], "B": qn[1], "C": qn[2], "D": qn[3], "Y": low}),
             (full["nor4_1"]["name"], {"A": qn[4], "B": qn[5], "C": qn[6], "D": qn[7], "Y": high}),
         ]
-        if plan["form"] == "or":
-            edits += [
-                (full["and2"]["name"], {"A": low, "B": high, "Y": f"{tag}_full"}),
-                (gate["or2"]["name"], {"A": plan["complement"], "B": f"{tag}_full", "Y": enable}),
-            ]
-        elif plan["form"] == "nor":
-            edits += [
-                (full["and2"]["name"], {"A": low, "B": high, "Y": f"{tag}_full"}),
-                (gate["nor2"]["name"], {"A": plan["complement"], "B": f"{tag}_full", "Y": enable}),
-            ]
+        if plan["form"] == "and":
+            edits.append((full["nand2"]["name"], {"A": low, "B": high, "Y": f"{tag}_not_full"}))
+            inputs = {"A": plan["net"], "B": f"{tag}_not_full"}
         else:
-            edits += [
-                (full["nand2"]["name"], {"A": low, "B": high, "Y": f"{tag}_not_full"}),
-                (gate["and2"]["name"], {"A": plan["net"], "B": f"{tag}_not_full", "Y": enable}),
-            ]
+            edits.append((full["and2"]["name"], {"A": low, "B": high, "Y": f"{tag}_full"}))
+            inputs = {"A": plan["complement"], "B": f"{tag}_full"}
+
+        # Drive the cut's sinks, and any sinks past a shared inverter, from a gate each
+        outputs = []
+        for roles, sinks, output in ((ENABLE_ROLES, plan["pins"], enable),
+                                     (COMPLEMENT_ROLES, plan["inverted"], not_enable)):
+            if not sinks:
+                continue
+            edits.append((gate[roles[plan["form"]][0]]["name"], {**inputs, "Y": output}))
+            outputs.append(output)
+            moves += [(cell, pin, output) for cell, pin in sinks]
+            if plan["inverted"]:
+                say(f"{plan['group']}: {output} takes " + ", ".join(f"{cell}/{pin}" for cell, pin in sinks))
         gate_edits += edits
-        moves += [(cell, pin, enable) for cell, pin in plan["pins"]]
-        say(f"{plan['group']}: {', '.join(name for name, _ in edits)} -> {enable}")
+        say(f"{plan['group']}: {', '.join(name for name, _ in edits)} -> {', '.join(outputs)}")
 
     # Apply the edit to the base's netlist and simulate its gates against the patched synthesis, on fresh words
     for name, pins in gate_edits:

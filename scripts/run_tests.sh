@@ -107,6 +107,7 @@ lp_steps() {
   step "revision: IR feed points match the routed straps" bash -c "python3 scripts/power_sources.py \
     $lp/6_final.def $lp/power_sources.toml && cmp $lp/power_sources.toml signoff/csi_engine_x4_lp_power.toml"
   step "revision: abstract" make x4_lp-lef
+  step "revision: routed DEF keeps its release 1.6 hash" make x4_lp-released-check
   echo "revision: $passed passed, $failed failed"
 }
 # Spare-cell base of the revision and ECO 2 on it, beside the other levels' steps
@@ -128,7 +129,7 @@ spare_steps() {
   step "spare-cell base: routed floorplan check" make x4_lp_spare-routed-check
   step "spare-cell base: spares placed, tied and within reach, pins stubbed" make x4_lp_spare-spare-check
   step "spare-cell base: wiring count with the stubs' joints fails on broken copies" make x4_lp_spare-wiring-test
-  step "spare-cell base: routed DEF keeps its release 1.5 hash" make x4_lp_spare-released-check
+  step "spare-cell base: routed DEF keeps its release 1.6 hash" make x4_lp_spare-released-check
   step "spare-cell base: layout check" python3 scripts/check_layout.py $base/reports/6_final_checks.txt \
     --pending signoff/pending --name csi_engine_x4_lp_spare
   step "spare-cell base: IR feed points match the routed straps" bash -c "python3 scripts/power_sources.py \
@@ -145,7 +146,7 @@ spare_steps() {
   step "ECO 2: bench kills every saturation mutant" make eco2-mutants
   step "ECO 2: held words load on their own domain's state" make eco2-launch-check
   step "ECO 2: ECO stage on the base's routed database" make eco2-final
-  step "ECO 2: routed DEF keeps its release 1.5 hash" make eco2-released-check
+  step "ECO 2: routed DEF keeps its release 1.6 hash" make eco2-released-check
   step "ECO 2: layout check" python3 scripts/check_layout.py $eco2/reports/6_final_checks.txt \
     --pending signoff/pending --name csi_engine_x4_lp_eco2
   step "ECO 2: frozen against the base" signoff run -j 4 signoff/csi_engine_x4_lp_eco2.toml --only frozen \

@@ -4,7 +4,7 @@
 start = "build/csi_engine_x4_lp_spare/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["M1", "V0", "V5", "V6", "V7", "V8", "M6", "M7", "M8", "M9"]
-reason = "ECO 2 is a metal-only change: it rewires eight spare gates of the base and moves four pins, with new wiring on M2 to M5 and V1 to V4 alone, so the base layers, the clock tree, the pins and every other mask stay as the base has them"
+reason = "ECO 2 is a metal-only change: it rewires nine spare gates of the base and moves eight pins, with new wiring on M2 to M5 and V1 to V4 alone, so the base layers, the clock tree, the pins and every other mask stay as the base has them"
 
 # No cell may be added, removed, moved or resized
 [[goal]]
@@ -28,4 +28,4 @@ max = 0
 # whose spares are used
 [[goal]]
 figure = "nets_rerouted"
-max = 30
+max = 31

@@ -104,13 +104,13 @@ x4_lp_spare-abstract-check:
 	python3 scripts/check_abstract.py --reference $(X4_BUILD)/views/$(X4).lef --candidate $(XLS_BUILD)/views/$(X4).lef \
 	  --reference-def $(X4_BUILD)/6_final.def --candidate-def $(XLS_BUILD)/6_final.def
 
-# Routed DEF of release 1.5, which a rebuild must give again
+# Routed DEF of release 1.6, which a rebuild must give again
 XLS_RELEASED_DEF_HASH := x4_lp_spare/released_def.sha256
 x4_lp_spare-released-check: $(XLS_SRC)/design.json $(XLS_ROOT)/flow/settings.tcl
 	+$(XLS_MAKE) $(XLS_BUILD)/6_final.odb
 	@expected=$$(cat $(XLS_RELEASED_DEF_HASH)); actual=$$(sha256sum < $(XLS_BUILD)/6_final.def | cut -d' ' -f1); \
-	if [ "$$expected" = "$$actual" ]; then echo "spare-cell base DEF: PASS: sha256 $$actual as at release 1.5"; \
-	else echo "spare-cell base DEF: FAIL: sha256 $$actual, release 1.5 has $$expected"; exit 1; fi
+	if [ "$$expected" = "$$actual" ]; then echo "spare-cell base DEF: PASS: sha256 $$actual as at release 1.6"; \
+	else echo "spare-cell base DEF: FAIL: sha256 $$actual, release 1.6 has $$expected"; exit 1; fi
 
 # Whole sign-off of the base from a fresh build, its hand-off views, then the project's own checks on it. The
 # drop-in check needs the derivative's views. Every check runs, and any failure fails the target.

@@ -1,1 +1,1 @@
-a46ea37e6956d17747808f0bcc74ae26c7adc2d8d7dd6cea78bfb70621276d5b
+d5bac6dc5cca2aa2f928d0d8ce1eafd690b12071b658c905ad990fe8cbb8f543
