@@ -652,3 +652,106 @@ C1 to C9 are in *Spare-cell base and ECO 2 runs*.
      - ``frozen`` on ECO 2, 16 of 16 items, nets rerouted 30 (C9); ``make eco2-mask-check``
        (M1 and V1 unchanged); ``scripts/check_spares.py`` rule "pin stubs" and its three
        broken-copy tests; ``make x4_lp_spare-wiring-test``.
+
+Mends of release 1.6
+====================
+
+Four faults of the RTL were found after release 1.5 by cases worked through the interface's
+rules, and they hold in every level. Release 1.6 mends them in ``csi_engine_x4_lp``,
+``csi_engine_x4_lp_spare`` and ``csi_engine_x4_lp_eco2`` (``fixes/patches``); the earlier
+levels keep them as known limits. Rows Z1 to Z4 are the faults, and Z5 to Z8 what was found in
+the work. Runs F0 to F4 are in *Runs of the mends*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - Z1
+     - A slot dropped just before or during an alarm, then taken again under it: the
+       engines' pending cancel took each request on top of what it held and was refreshed
+       only at a window boundary, which the alarm stops. DRAIN ended while the cancel was
+       still pending, and at the first boundary after the alarm the engine abandoned the
+       next report's job, so that report was never sent valid.
+     - Critical
+     - The pending cancel follows the scheduler's request, which stays up until no engine
+       holds the report, so a cancel withdrawn before the boundary is dropped. No other
+       per-slot request is held in an engine.
+     - Bench case ``drain_alarm`` after ``rank2``: 12 tries over the eight slots, cases a and
+       b of the fault. It fails on the unmended revision with 36 errors (F0) and passes with
+       the mend.
+   * - Z2
+     - A report taken on a slot while the previous report's unit still ran: that unit's end
+       was subtracted from the new report's remaining units, which wrapped, so the new report
+       was dropped as late. A drop of the new report abandoned the old unit, so UNITS_DONE
+       missed it, and DRAIN waited for it.
+     - Critical
+     - A job is owned by its report until the scheduler shows the slot closed
+       (``report_open``, ACTIVE or DRAIN). After that its units run on and count in
+       UNITS_DONE, but they count against no report, no cancel or drain of the slot acts on
+       them, and their metrics are dropped. Release times and the throughput figure are
+       unchanged.
+     - Bench case ``slot_reuse`` after ``snapshot``: 16 late-drop tries and 8 UNITS_DONE
+       tries. It fails on the unmended revision with 22 errors (F0) and passes with the mend.
+   * - Z3
+     - The read-path assertions ``read_latency``, ``a_request``, ``a_sample`` and
+       ``a_deliver`` looked back over a short core reset to reads whose pipeline the reset
+       had cleared, and fired.
+     - Minor
+     - Each look-back also requires the synchronized reset to have been high in every cycle
+       it reads, and ``alarm_stop`` likewise. No netlist changes.
+     - Bench case ``short_resets`` after ``reset_core``: 20 core resets of 1 to 20 cycles,
+       each away from both clocks' edges. It fails on the unmended revision at
+       ``read_latency`` (F0) and passes with the mend.
+   * - Z4
+     - A reset pin falling at a transfer's launch edge: the reset terms of ``config_start``
+       and ``status_start`` assert asynchronously and were the load enable of the request and
+       of every bit of the held word, so each flop could decide alone and the receiving side
+       could take a word that was part old and part new.
+     - Major
+     - Each held word loads in every cycle in which no transfer is in flight, and only the
+       request flop takes the reset terms. At a launch edge the word is loaded from the same
+       state whether or not the request toggles, and it never changes while a transfer is in
+       flight. The crossing rows ``qualified`` and ``reset`` say so.
+     - ``scripts/check_launch.py`` (``make x4_lp-launch-check`` and the other two levels'),
+       which traces every held bit's load cone: 3 findings on the unmended RTL of every level,
+       none on the mended one (``runs/launch_check.txt``). Its test
+       ``tests/launch/run_launch.py`` has 13 cases, six of them one-line faults of a mended
+       node.
+   * - Z5
+     - Found by reasoning on Z2: a job whose report has left still issues its live windows,
+       and a metric of a candidate beyond its own report's count would reach the rows of the
+       slot's next report if that report's count covers the candidate.
+     - Major
+     - The metric carries the ownership of its window and is dropped when not owned
+       (``metric_owned``).
+     - Eight further tries of ``slot_reuse``: the first report counts one candidate and runs
+       three units, the second is taken 4 to 40 cycles after its word 1 with three candidates.
+       With the drop changed back (``metric_valid = level_valid``) all eight fail (F0).
+   * - Z6
+     - Found in the work: with the mend, the fault-2 sequence as filed (job straight after the
+       32 beats) made the late drop in only 1 of 16 tries, because the drop needs the first
+       report's unit to end between the second trigger and its job.
+     - Minor
+     - ``slot_reuse`` waits for SNAP_COMPLETE and a delay spread over one unit before the job.
+     - F0 (every try of the unmended revision that reaches the window fails).
+   * - Z7
+     - Found in F1: the mended revision, laid out with the block's setup margin of 0, missed
+       sign-off's setup by 4.2 ps on ``scan_in[6]`` into ``u_cfg_ring.config_hold[113]/SI``,
+       a scan-input path that carries core-to-ring hold buffers and that the layout's timing
+       read at +3.5 ps.
+     - Major
+     - The revision's repairs keep 10 ps of setup in hand (``x4_lp/flow/closure.tcl``).
+     - F2.
+   * - Z8
+     - Found in the work: on the mended base, synthesis shares the inverter of the
+       reports-sent enable with ``sent_seen``, so no single enable cut gives ECO 2's
+       saturating counter without changing ``sent_seen``.
+     - Major
+     - The mapping leaves a shared inverter in place and moves its in-cone sinks to a new
+       net that carries the complemented cut.
+     - ECO 2's mapping and its edited-netlist check; F4.

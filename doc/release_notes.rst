@@ -93,6 +93,13 @@ Figures of the new levels, runs B4 and C9
 Known limits
 ------------
 
+* **Faults mended in release 1.6.** This release has them (design review, Mends of release 1.6):
+  a slot dropped just before or during an alarm and taken again under it loses its next report
+  (Z1); a report taken on a slot while the previous report's unit still runs can be dropped as
+  late, its drop abandons that unit, and such a unit's metric of a candidate beyond its own
+  report's count can reach the next report (Z2); the read-path assertions fire in simulation
+  after a core reset of one to three cycles (Z3); and a reset pin that falls at a handshake's
+  launch edge can tear the configuration or status word that the transfer carries (Z4).
 * The release run of the seven levels has not been run, so the release is not made. ECO 2 was
   not signed off with the release bars.
 * The DRC deck samples windows: five draws covered 269 of the base's 525 windows and three
@@ -209,6 +216,13 @@ Figures of the revision, runs L2 and L3
 Known limits
 ------------
 
+* **Faults mended in release 1.6.** This release has them (design review, Mends of release 1.6):
+  a slot dropped just before or during an alarm and taken again under it loses its next report
+  (Z1); a report taken on a slot while the previous report's unit still runs can be dropped as
+  late, its drop abandons that unit, and such a unit's metric of a candidate beyond its own
+  report's count can reach the next report (Z2); the read-path assertions fire in simulation
+  after a core reset of one to three cycles (Z3); and a reset pin that falls at a handshake's
+  launch edge can tear the configuration or status word that the transfer carries (Z4).
 * The setup margin is +6.0 ps, on ``rpt_ready`` into the formatter, and the idle scan inputs
   into the ring's first registers come next (+5.7 ps in L1). The skid buffer named in review
   row V3 would relieve the first; it is not applied, since the path meets the clock.
@@ -316,6 +330,13 @@ Figures of the speed grade, run G4
 Known limits
 ------------
 
+* **Faults mended in release 1.6.** This release has them (design review, Mends of release 1.6):
+  a slot dropped just before or during an alarm and taken again under it loses its next report
+  (Z1); a report taken on a slot while the previous report's unit still runs can be dropped as
+  late, its drop abandons that unit, and such a unit's metric of a candidate beyond its own
+  report's count can reach the next report (Z2); the read-path assertions fire in simulation
+  after a core reset of one to three cycles (Z3); and a reset pin that falls at a handshake's
+  launch edge can tear the configuration or status word that the transfer carries (Z4).
 * The speed grade's setup margin is +14.3 ps, on ``rpt_ready`` into the formatter. Its
   repair, a two-entry skid buffer behind the report handshake, is named in the design review
   (V3) and not applied, since the path meets the clock.
@@ -422,6 +443,13 @@ Known limits of 1.2
 The known limits of releases 1.0 and 1.1 below hold for the derivative too, and these are
 its own or its figures:
 
+* **Faults mended in release 1.6.** This release has them (design review, Mends of release 1.6):
+  a slot dropped just before or during an alarm and taken again under it loses its next report
+  (Z1); a report taken on a slot while the previous report's unit still runs can be dropped as
+  late, its drop abandons that unit, and such a unit's metric of a candidate beyond its own
+  report's count can reach the next report (Z2); the read-path assertions fire in simulation
+  after a core reset of one to three cycles (Z3); and a reset pin that falls at a handshake's
+  launch edge can tear the configuration or status word that the transfer carries (Z4).
 * **SRAM views are typical only**, as for the block, so the derivative's SRAM timing and
   power, the SRAM arcs of its Liberty and its IR drop are estimates.
 * **One RC corner.** The three SPEF files differ only in rounding.
@@ -558,6 +586,13 @@ Known limits of 1.1
 The known limits of release 1.0 below still hold, apart from the missing shift Liberty, which
 ``make eco-views`` now writes for each corner. Release 1.1 adds these:
 
+* **Faults mended in release 1.6.** This release has them (design review, Mends of release 1.6):
+  a slot dropped just before or during an alarm and taken again under it loses its next report
+  (Z1); a report taken on a slot while the previous report's unit still runs can be dropped as
+  late, its drop abandons that unit, and such a unit's metric of a candidate beyond its own
+  report's count can reach the next report (Z2); the read-path assertions fire in simulation
+  after a core reset of one to three cycles (Z3); and a reset pin that falls at a handshake's
+  launch edge can tear the configuration or status word that the transfer carries (Z4).
 * **Status after power-up.** The status copy has no reset, so status reads are undefined until
   ten ring cycles after the later of the two resets ends.
 * **Scan tests.** Scan shift loads pattern data into both registers; assert both resets after a
@@ -641,6 +676,13 @@ Figures of run S6
 Known limits
 ============
 
+* **Faults mended in release 1.6.** This release has them (design review, Mends of release 1.6):
+  a slot dropped just before or during an alarm and taken again under it loses its next report
+  (Z1); a report taken on a slot while the previous report's unit still runs can be dropped as
+  late, its drop abandons that unit, and such a unit's metric of a candidate beyond its own
+  report's count can reach the next report (Z2); the read-path assertions fire in simulation
+  after a core reset of one to three cycles (Z3); and a reset pin that falls at a handshake's
+  launch edge can tear the configuration or status word that the transfer carries (Z4).
 * **Engine count.** The block has three matrix engines and 30 SRAMs, not the planned four and
   32, because the sizing rule takes the engine count whose placed size after repair is nearest
   82,000 cells (``runs/sizing.rst``). Throughput still meets 512 engine cycles a candidate.

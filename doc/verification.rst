@@ -553,3 +553,58 @@ the spare's output off its stub net first: a copy that left it there put one pin
 the report named only the moved input (CI on commit b14b545). The script does not flag a pin on
 two nets; that weakness stands. The scan shift test counts the 104 spare
 flops apart and shifts through all 16 chains of the base and of the ECO.
+
+Mends of release 1.6
+====================
+
+The revision, the base and ECO 2 carry the mends' bench (``fixes/patches/30-bench.patch``),
+whose three cases run after existing ones in the same run, since the sign-off command takes at
+most 12 runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - What it checks
+   * - ``test=rank2 +next=drain_alarm``
+     - Twelve tries over the eight slots: a slot dropped under the alarm or just before it,
+       then taken again under the alarm with three CPUs and a two-unit job. Each try checks
+       TRIGGERS_REJECTED, the CPUs and HALF_BUSY[0] while the alarm holds, the report's words
+       after the alarm falls, and UNITS_DONE grown by two.
+   * - ``test=snapshot +next=slot_reuse``
+     - Sixteen tries of a report taken 33 cycles after the previous report's word 1 while that
+       report's unit still runs (slack of 1 to 12 symbols, the first unit started in every
+       bank), eight tries of the same with the second report dropped at once, where UNITS_DONE
+       must still count the first report's unit, and eight tries in which the first report's
+       job runs past its count into the second report's candidates, whose result must be the
+       second report's own.
+   * - ``test=reset_core +next=short_resets``
+     - Twenty core resets of 1 to 20 cycles, each away from both clocks' edges, while two
+       reports run and a third snapshot streams in. After each, the ready outputs fall and
+       rise again, STATUS0 to STATUS3 and UNITS_DONE are cleared, and a new report gives its
+       result.
+
+On the unmended revision the three runs fail and the other nine pass (run F0 in *Runs of the
+mends*); with the engines' drop of unowned metrics changed back, ``slot_reuse`` fails alone.
+Over eight seeds each case failed every time without the mend and passed every time with it.
+The bench's script gains operations for a short core reset, whose pin changes keep at least
+0.1 ns from every edge of both clocks, and for a mark on UNITS_DONE.
+
+``scripts/check_launch.py`` covers the fourth mend, which no zero-delay simulation can show. It
+reads a level's RTL, traces the load cone of every bit of the two held words and fails where the
+output of a reset synchronizer or a reset pin reaches it, other than the power-up reset that
+resets the word together with its request. Its test (``tests/launch/run_launch.py``, 13 cases)
+runs it on a small node with the fault and one without, on the three-engine RTL, which must fail,
+and on six one-line faults of the mended node, and requires it to stop on a missing tool, file or
+register.
+
+Weaknesses remain. The late-drop tries of ``slot_reuse`` hold the second report's job back until
+the first report's unit ends between the trigger and the job, because with the job sent straight
+after the beats the drop came in only 1 of 16 tries. In the sign-off command's simulator
+``read_latency`` fires only for resets that span one or two core edges, and the run stops at the
+first assertion, so the checks after later resets are not reached on the unmended RTL. The
+orphan-metric tries catch the fault through the second report's candidate 2 alone, with a margin
+of about 100 cycles in the widest of their shapes (four subbands). The launch check is structural
+and reads the RTL only: it does not see a synthesized netlist, the receiving side, or any other
+crossing.

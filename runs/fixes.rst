@@ -1,0 +1,90 @@
+==================
+Runs of the mends
+==================
+
+Release 1.6 mends four faults of the RTL (review rows Z1 to Z4) in the low-power revision
+``csi_engine_x4_lp``, its spare-cell base ``csi_engine_x4_lp_spare`` and ECO 2
+``csi_engine_x4_lp_eco2``. The mends are patches applied after each level's own
+(``fixes/patches/10-rtl.patch`` and ``30-bench.patch``), so each level was laid out once more
+from its patched copy: the revision and the base by new runs, ECO 2 by its ECO stage on the new
+base. Figures are the sign-off command's unless a project script is named, at SS in func for
+setup and at FF in both modes for hold, and power on the workload at TT.
+
+F0: the tests before the mend
+=============================
+
+The bench of the mends was run by the sign-off command's bench check (``--only bench``) on a
+copy of the revision with ``30-bench.patch`` and without ``10-rtl.patch``, and on the mended
+copy with the engines' drop of unowned metrics changed back (``runs/bench_fixes_before.txt``).
+Without the mend the three chained runs fail and the nine others pass::
+
+    fail run/test=snapshot,next=slot_reuse: BENCH FAIL: 38 errors in snapshot and slot_reuse, the first
+      at cycle 14504: UNITS_DONE grew by 0 to 4 since its mark, expected 1
+    fail run/test=rank2,next=drain_alarm: BENCH FAIL: 36 errors in rank2 and drain_alarm, the first at
+      cycle 12858: missing report 1 omitted 0 reason 0 rank 1 pmi 1 cqi 12 sum 1054 due 556
+    fail run/test=reset_core,next=short_resets: %Error: mx_engine.sv:577: Assertion failed in
+      csi_engine_tb.dut.g_engine[0].u_mx_engine.read_latency
+
+With the drop changed back only ``slot_reuse`` fails, with 16 errors (eight report mismatches and
+their UNITS_DONE reads). ``scripts/check_launch.py`` finds three loads of the held words that a
+reset synchronizer's output reaches in the unmended copy and none in the mended one
+(``runs/launch_check.txt``).
+
+F1 and F2: the revision
+=======================
+
+F1 laid out the mended revision with the flow unchanged (``make x4_lp-route`` and a whole
+sign-off of that layout, files of commit bf38e41). Every check passed but ``slack``::
+
+    FAIL  slack        47 of 48 items passed, 491 s
+          fail setup/func/SS: -0.004226 ns (at least 0), scan_in[6] to u_cfg_ring.config_hold[113]$_DFFE_PP_/SI
+
+The path runs from the scan input port through three hold buffers and a delay cell that the
+core-to-ring hold repair put there, 113 ps in the last cell alone, and the layout's own timing
+read it at +3.5 ps, so the repair left it. The record check passed 17 of 17 against L2. The
+revision's repairs now keep 10 ps of setup in hand (``x4_lp/flow/closure.tcl``, which the levels
+built on the revision do not read). F2 is ``make x4_lp-signoff`` from a fresh build at commit
+6453f3a: ``SIGNOFF PASS csi_engine_x4_lp: 29 passed``, record included, and every project check
+passed (``revision sign-off: 0 check(s) failed``), among them the rebuilt DEF's hash (2f386650),
+the abstract against release 1.2's, equivalence with the RTL, the sensor timing and IR, the clock
+report, the SRAM gate check, the scan shift, the simulations, the clock gate bench and the launch
+check (``runs/signoff_x4_lp_r16.txt``). F2's sign-off ran the bench before its last eight tries of
+``slot_reuse`` were added; the bench, coverage and mutants checks were run again on the final
+copy (``signoff run -j 4 signoff/csi_engine_x4_lp.toml --only design,bench,coverage,mutants``):
+all four passed, the 12 runs among them, with coverage of 99.7% of lines and 99.8% of branches
+(803 of 805) and 27 of 30 and 19 of 20 mutants caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - L2 (release 1.4)
+     - F2 (mended)
+   * - Setup, func SS; hold at FF
+     - +6.0 ps; +10.0 ps
+     - +11.7 ps (``scan_in[7]`` into ``status_copy[16]``); +12.1 ps
+   * - Cells: synthesized, routed
+     - 85,106; 96,924
+     - 84,710; 97,584
+   * - Standard-cell area; utilization routed
+     - 13,682.8 um2; 62.5%
+     - 13,739.0 um2; 62.6%
+   * - Power on the workload; for IR
+     - 71.6 mW; 143.6 mW
+     - 71.8 mW; 143.8 mW
+   * - ``clk`` at SS: insertion min, mean, max; late max and skew
+     - 238.4, 251.1, 272.6; 294.8 and 36.9 ps
+     - 267.0, 275.5, 288.4; 312.0 and 23.4 ps (``runs/clock_report_x4_lp_r16.txt``)
+   * - ``clk`` at FF: late max and skew
+     - 201.2 and 39.0 ps
+     - 216.0 and 37.3 ps
+   * - Static IR drop; sensor pins
+     - VDD 0.99%, VSS 1.11%; 0.70% and 0.80%
+     - VDD 1.19%, VSS 1.10%; 0.70% and 0.79% (``runs/ir_columns_x4_lp_r16.txt``)
+   * - Sensor interface, worst hold at FF
+     - 13.9 ps
+     - 16.8 ps (``runs/sensor_timing_x4_lp_r16.txt``)
+   * - SLVT share of routed cells
+     - 8.4%
+     - 9.2%
