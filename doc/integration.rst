@@ -279,9 +279,9 @@ configuration crossing are reset only when both are.
        yet sent is lost, and a report whose word 0 has been sent loses its word 1.
        The ring registers and ring traffic are untouched. The core copies of the
        configuration are reloaded through the crossing before ``ce_ready`` and
-       ``desc_ready`` rise, within 4 ring cycles of the later reset ending. SRAM
-       contents are kept, but a codebook half whose load the reset cut must be
-       loaded again.
+       ``desc_ready`` rise, as the Batura-CSI interface gives under Ready after a
+       power-up. SRAM contents are kept, but a codebook half whose load the reset cut
+       must be loaded again.
    * - ``rst_ring_n`` alone
      - The ring registers return to their reset values and ring words arriving
        during the reset are discarded, with ``ring_out_valid`` at 0. The core keeps

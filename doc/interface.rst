@@ -343,7 +343,8 @@ Unused bits must be 0.
      -
 
 A count of 0 means that the rank is not evaluated. A trigger whose counts are all 0
-completes at once and is reported with rank 1 and with 0 in pmi, cqi and sum.
+needs no job, and the reduction completes it in its turn, one report at a time, lowest
+slot first, in 23 cycles each. It is reported with rank 1 and with 0 in pmi, cqi and sum.
 
 .. list-table:: JOB (4'h2)
    :header-rows: 1
@@ -572,7 +573,8 @@ when written.
      - read, write
    * - 0x09
      - SYMBOL_LEN
-     - [15:0] core cycles a symbol
+     - [15:0] core cycles a symbol. Must not be 0. When a new value applies is given
+       under Scheduler in the Batura-CSI specification.
      - 0xA758 (42,840)
      - read, write
    * - 0x0A
@@ -684,10 +686,11 @@ A read whose data word reaches the node in the first two ring cycles after
 ``rst_n`` rises returns the values from before the reset. One whose data word
 reaches the node ten ring cycles or more after ``rst_n`` rises returns 0x0000 and
 0x00FF, plus any alarms and codes since the reset. In between either can be read.
-This is the exact form, for these two registers, of the rule under Resets for status
-read during a core reset. A ring reset alone leaves both registers untouched, and a
-read whose header reaches the node in the first ring cycle in which it takes words
-again returns the kept values. The ring reset also returns SENSOR_CTRL to 0, so once
+These windows hold for every status register, since all of them cross in one status
+word, and they are the exact form of the rule under Resets for status read during a
+core reset. A ring reset alone leaves both registers untouched, and a read whose
+header reaches the node in the first ring cycle in which it takes words again returns
+the kept values. The ring reset also returns SENSOR_CTRL to 0, so once
 the next transfer reaches the core copies the sensor is disabled, and neither register
 changes again until the enable is written.
 
@@ -708,10 +711,17 @@ ten ring cycles or more after the later reset pin rises returns the reset values
 the register table, changed only by what the core has counted since its reset ended.
 
 Status reaches the ring through a second handshake that runs all the time, so a
-status word can be up to about 30 core cycles (25 ns) old when its read frame
-passes the node. The two halves of a counter are read in separate frames, so read
-them after the workload has ended, or read the upper half, the lower half and the
-upper half again, and repeat when the two upper values differ.
+status word is at most 6 ring cycles less 2 core cycles old when its read frame passes
+the node (22.3 ns at 1.2 GHz), or 8 ring cycles less 2 core cycles (30.3 ns) when the
+synchronizers take their extra edge. On top of that age, TRIGGERS_REJECTED and
+DESC_REJECTED take a descriptor within 16 core cycles of its transfer (of the end of
+its wait, for a descriptor held behind a codebook header), BEATS_DROPPED takes a beat
+within 32 core cycles of its transfer, the two counts of STATUS3 take a report 2 core
+cycles after its word 1 transfers, and SNAP_COMPLETE rises within 65 core cycles of
+the snapshot's last beat. The omitted entry of a report whose slack reaches 0 is
+queued within 13 core cycles. The two halves of a counter are read in separate frames,
+so read them after the workload has ended, or read the upper half, the lower half and
+the upper half again, and repeat when the two upper values differ.
 
 Writable registers reach the core through a handshake. The ring side loads a hold
 register with all writable registers and toggles a request, and the core takes its
@@ -720,10 +730,10 @@ in flight. A new transfer starts when none is in flight and a register has chang
 since the last one, or when the core asks for a reload. The node updates a register
 one ring cycle after its data word, and the core copies follow about three ring
 cycles after the data word. While the core runs, a write that has to wait for a
-transfer already in flight reaches the core copies within 5 ring cycles (20 ns) of its
-data word. A write made during a core reset waits longer, as described under Resets.
-Change REPORT_SHAPE[r] only while slot ``r`` holds no report and no snapshot in
-progress.
+transfer already in flight reaches the core copies within 5 ring cycles and 4 core
+cycles (23.3 ns) of its data word. A write made during a core reset waits longer, as
+described under Resets. Change REPORT_SHAPE[r] only while slot ``r`` holds no report
+and no snapshot in progress.
 
 Resets
 ======
@@ -751,7 +761,8 @@ first instant of a core reset, before the next ``clk`` edge.
        armed, the job queues, write queues and report buffer are emptied, every
        status field, ENGINE_SPAN and UNITS_DONE return to 0, ALARM_COUNT returns
        to 0x0000 and MARGIN_LOW to 0x00FF (release 1.1), and the
-       local symbol count is 0 until the next slot strobe. ``ce_ready``,
+       local symbol count restarts at 0 and advances every SYMBOL_LEN cycles until the
+       next slot strobe loads it. ``ce_ready``,
        ``desc_ready`` and ``rpt_valid`` fall as soon as ``rst_n`` falls, and
        everything accepted and not yet sent is lost. A report whose word 0 has been
        sent loses its word 1. The ring registers and ring traffic are untouched.
@@ -838,7 +849,10 @@ release 1.2 the acknowledge synchronizer and the start of the reload then take t
 one ``clk`` edge. When the two pins rise within a few cycles of each other, the ready
 outputs rise no later than the later of the two rows of the release. After a core reset
 alone that is held for 5 ring cycles or more, the ``rst_n`` row of the release applies,
-because by then the ring has started a transfer or one was already in flight.
+because by then the ring has started a transfer or one was already in flight. After a
+core reset alone held under 5 ring cycles, the ready outputs rise no later than 4 ring
+cycles after the latest edge of the ``rst_n`` row in releases 1.0 and 1.1, and 4 ring
+cycles and 1 core cycle after it from release 1.2.
 
 Ring writes during a core reset
 -------------------------------
@@ -865,6 +879,13 @@ to the ring, and reaches the core copies at most 4 ring cycles and 3 core cycles
 register is handled with the old value, so a trigger offered in the first cycle is
 checked against the CPU_TOTAL from before the write. In these releases, send nothing
 that depends on a register written during the core reset until that time has passed.
+
+A write whose data word reaches the node in the first 5 ring cycles of a core reset
+(releases 1.0 and 1.1, or any release when the reset is held under 5 ring cycles), or
+after ``rst_n`` rises and before the ready outputs rise, may miss the first transfer.
+It is in the core copies no later than 4 ring cycles and 3 core cycles (18.5 ns) after
+the ready outputs rise, or 5 ring cycles and 4 core cycles (23.3 ns) after its data
+word if that is later.
 
 Where requests meet
 ===================
@@ -902,7 +923,8 @@ Where requests meet
        passed when the report was omitted as late. A snapshot whose first beat
        arrives at least 32 cycles after word 1 of the slot's previous report meets
        a released slot. When that report was omitted as late, the first beat must
-       arrive at least 160 cycles after word 1, with no alarm in between.
+       arrive at least 160 cycles after word 1, with no alarm in between. A trigger
+       for the slot offered at least as long after word 1 meets a FREE slot.
    * - TRIGGER for a slot that is not FREE
      - Dropped and counted in TRIGGERS_REJECTED. The running report is untouched.
    * - JOB for a report that is not ACTIVE, with its rank disabled or with all job

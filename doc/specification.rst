@@ -417,7 +417,9 @@ Scheduler
 The scheduler keeps its own symbol time. A local counter ``now`` is loaded from
 ``slot_symbol`` at every ``slot_strobe``, with its phase set to 0. In all other
 cycles the phase advances, and when it reaches ``SYMBOL_LEN`` core cycles, ``now``
-advances by one (modulo 2^16) and the phase returns to 0. Deadlines are compared as
+advances by one (modulo 2^16) and the phase returns to 0. The counter uses a new
+``SYMBOL_LEN`` from the next slot strobe, so send one after you change it. Until then,
+when ``now`` next advances is not specified. Deadlines are compared as
 ``slack = due - now`` in signed 16-bit arithmetic.
 
 A report slot is in one of four states:
