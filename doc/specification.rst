@@ -169,9 +169,13 @@ the tester at 100 MHz in phase, so they are related and the paths between them a
 timed in both directions.
 
 Configuration written on the ring reaches the core through a toggle handshake, and
-status returns through a second one. The ring side loads a hold register and then
-toggles a request, which the core synchronizes with ``sync_2ff`` before it takes the
-held data. The held data is stable from before the request toggles until the
+status returns through a second one. The sending side loads a hold register in every
+cycle in which no transfer is in flight and toggles a request to start one, and the
+receiving side synchronizes the request with ``sync_2ff`` before it takes the held data.
+Only the request flop takes the reset terms, which assert asynchronously, so a transfer
+launched at the edge where a reset asserts leaves whole or not at all. Releases 1.0 to
+1.5 load the hold register only at the launch edge, with the reset terms in its enable
+(design review, row Z4). The held data is stable from before the request toggles until the
 acknowledge returns, so the data paths need only arrive within one core period of
 the request. They carry ``set_max_delay -ignore_clock_latency 0.833`` and
 ``set_false_path -hold``, never a clock group, and the synchronizers sit next to the
@@ -467,6 +471,16 @@ two registers, and the engine abandons the report's current and next job at the
 first window boundary after that, so a little over one window after the drop. The
 alarm delays this while it holds the rotation. The bound that you can rely on is
 given in the Batura-CSI interface document.
+
+Each engine keeps a job owned by its report while the scheduler shows the report's slot
+ACTIVE or DRAIN (``report_open``, registered in both units). A job whose report has
+completed runs on: its units end their 16th windows and count in UNITS_DONE, but they
+count against no report's remaining units, the slot's next report neither cancels nor
+waits for them, and their metrics are dropped. The engine's pending cancel follows the
+scheduler's request in every cycle, so a cancel withdrawn when DRAIN ends never reaches
+the slot's next report, even when the alarm has held the rotation. This holds from
+release 1.6 (``csi_engine_x4_lp`` and the levels built on it). Earlier releases track
+units and cancels by slot number alone (design review, rows Z1 and Z2).
 
 A report in DRAIN returns to FREE once its entry has been sent, no engine holds it
 and 64 cycles have passed since the last engine left it. The 64 cycles exceed the
