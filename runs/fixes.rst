@@ -88,3 +88,63 @@ all four passed, the 12 runs among them, with coverage of 99.7% of lines and 99.
    * - SLVT share of routed cells
      - 8.4%
      - 9.2%
+
+F3: the spare-cell base
+=======================
+
+F3 is ``make x4_lp_spare-signoff`` from a fresh build at commit fb40a02, with the base's own
+settings (the revision's closure margin is not read there; the base's layout read +11.8 ps at
+its worst, on ``scan_in[7]`` into ``status_copy[16]``). ``SIGNOFF PASS
+csi_engine_x4_lp_spare: 29 passed``, record included, and every project check passed
+(``spare-cell base sign-off: 0 check(s) failed``): the rebuilt DEF's hash (e1a14a8c), the
+abstract against release 1.2's, equivalence, the spare check at placement and after routing,
+the sensor timing and IR, the clock report, the SRAM gate check, the scan shift, the
+simulations, the clock gate bench and the launch check (``runs/signoff_x4_lp_spare_r16.txt``).
+The spare stage placed 106 clusters, two more than in B4, because the placement of the mended
+RTL leaves different tiles half free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - B4 (release 1.5 base)
+     - F3 (mended base)
+   * - Setup, func SS; hold at FF
+     - +17.0 ps; +11.9 ps
+     - +16.0 ps; +12.6 ps
+   * - Cells: synthesized; routed, of which spares
+     - 85,106; 99,153, 1,976
+     - 84,710; 99,084, 2,014
+   * - Clusters; register to nearest cluster, worst and 95th percentile
+     - 104; 20.0 and 16.1 um
+     - 106; 20.1 and 16.1 um (``runs/spares_x4_lp_spare_r16.txt``)
+   * - Pin stubs
+     - 6,240
+     - 6,360
+   * - Standard-cell area; utilization routed
+     - 13,885 um2; 62.9%
+     - 13,872 um2; 62.9%
+   * - Power on the workload; for IR
+     - 71.9 mW; 143.9 mW
+     - 71.6 mW; 143.6 mW
+   * - Workload power by part (``scripts/power_parts.py``)
+     - SRAMs and sensor 21.87, registers 27.67, clock 11.59, combinational 10.08, spares 0.15,
+       leakage 4.22 mW
+     - SRAMs and sensor 21.83, registers 27.69, clock 11.46, combinational 9.97, spares 0.15,
+       leakage 4.21 mW
+   * - ``clk`` at SS: insertion min, mean, max; late max and skew
+     - 238.3, 248.6, 264.8; 284.0 and 25.5 ps
+     - 247.3, 258.6, 273.5; 295.1 and 27.7 ps (``runs/clock_report_x4_lp_spare_r16.txt``)
+   * - ``clk`` at FF: late max and skew
+     - 193.0 and 31.6 ps
+     - 201.9 and 36.3 ps
+   * - Static IR drop; sensor pins
+     - VDD 0.99%, VSS 1.06%; 0.70% and 0.80%
+     - VDD 1.08%, VSS 1.05%; 0.70% and 0.79% (``runs/ir_columns_x4_lp_spare_r16.txt``)
+   * - Sensor interface, worst hold at FF
+     - 17.3 ps
+     - 16.6 ps
+   * - SLVT share of routed cells
+     - 8.2%
+     - 7.6%

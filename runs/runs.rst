@@ -472,6 +472,39 @@ specification's clock uncertainty. Area is the standard-cell area of the placed 
      - 0
      - 99,153
      - 13,885
+   * - F1
+     - bf38e41
+     - mended revision, the block's setup margin of 0
+     - 4
+     - -4.2
+     - -4.7
+     - +12.6 ps
+     - none
+     - 0
+     - not counted
+     - 13,725
+   * - F2
+     - 6453f3a
+     - mended revision with 10 ps of setup in hand, signed off
+     - 4
+     - +11.7
+     - 0
+     - +12.1 ps
+     - none
+     - 0
+     - 97,584
+     - 13,739
+   * - F3
+     - fb40a02
+     - mended spare-cell base, signed off
+     - 4
+     - +16.0
+     - 0
+     - +12.6 ps
+     - none
+     - 0
+     - 99,084
+     - 13,872
 
 P1 and P2 ran on 05f86a7 with the configuration ring's RTL as it stood before its commit
 (48f4944), which changed it only in the register write of the report shapes. P3 likewise ran
@@ -506,6 +539,12 @@ failed on that item alone (``x4_lp_spare.rst``). B4 is the base with stubs on ev
 signed off and recorded, B5 the same with the release bars, and C9 ECO 2 on it, signed off and recorded with ``frozen`` passed;
 they supersede B1 to B3 and C1 to C8. The ECO's routing of
 its changed nets ended with 10 edges over the derated capacity, each with free tracks.
+F1 to F4 are the levels of release 1.6, laid out again with the mends (``fixes.rst``): F1 the
+revision's first layout, whose whole sign-off failed only on setup, F2 the revision with its
+repairs keeping 10 ps in hand, F3 the spare-cell base and F4 ECO 2 on F3's base, each a whole
+sign-off from a fresh build; they supersede L2, B4, B5 and C9 for these levels. F2's global
+routing ended with 56 edges over the derated capacity and F3's with 21, each with free tracks.
+F1's placed-cell count was not kept; its build was replaced by F2's.
 Cell area is the sign-off command's standard-cell area of the routed block, and placed cells its
 count of the routed block's instances from S1 on.
 
