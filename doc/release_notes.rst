@@ -2,20 +2,141 @@
 Batura-CSI release notes
 ==========================
 
+Release 1.6
+===========
+
+Release 1.6 mends four faults of the RTL (design review, Mends of release 1.6) in the three
+newest levels and lays each of them out again: ``csi_engine_x4_lp``, ``csi_engine_x4_lp_spare``
+and ``csi_engine_x4_lp_eco2``. Each stays a drop-in replacement for ``csi_engine_x4`` with release
+1.2's cell name, ports, outline, pins, M9 straps, bumps and constraints. The mends are patches
+applied after each level's own (``fixes/patches``), so the released sources are unchanged:
+
+* ``csi_engine_x4_lp``, run F2, routed DEF 2f386650 (``x4_lp/released_def.sha256``);
+* ``csi_engine_x4_lp_spare``, run F3, routed DEF e1a14a8c (``x4_lp_spare/released_def.sha256``);
+* ``csi_engine_x4_lp_eco2``, ECO 2's stage run again on F3's base, run F4, routed DEF d5bac6dc
+  (``eco/eco2/released_def.sha256``).
+
+Releases 1.0 to 1.3 are unchanged, keep their routed DEFs (592ff5fb, be9029bb, db84a718 and
+fa6dbddd) and keep the four faults as known limits. The unmended revision of release 1.4
+(22e1422e) is built by commit 6b27dfb, and the unmended base and ECO 2 of release 1.5 (0c687e93
+and a46ea37e) by commit eeba5ef; the tree now builds the mended levels in their place. No
+script or patch of those builds is left unused.
+
+Changes from 1.5
+----------------
+
+* ``fixes/patches/10-rtl.patch``: each engine keeps a job owned by its report while the
+  scheduler shows the slot ACTIVE or DRAIN (``report_open``), and units of a report that has left
+  count in UNITS_DONE only, with their metrics dropped (Z2); the engines' pending cancel follows
+  the scheduler's request (Z1); the engines report ``engine_busy`` for the scheduler's choice of
+  an idle engine; the read-path assertions ignore the cycles before a core reset (Z3); each held
+  word of the ring node loads in every cycle without a transfer in flight, so that only the
+  request flop takes a reset as it asserts (Z4).
+* ``fixes/patches/30-bench.patch``: the cases ``drain_alarm``, ``slot_reuse`` and
+  ``short_resets``, chained after ``rank2``, ``snapshot`` and ``reset_core`` (verification,
+  Mends of release 1.6). ECO 2's bench patch no longer carries the chaining, which the mends'
+  bench adds.
+* ``scripts/check_launch.py`` and its test: the held words' load cones, in each mended level's
+  sign-off target and in CI. The crossing rows ``qualified`` and ``reset`` state what now holds.
+* ``x4_lp/flow/closure.tcl``: the revision's repairs keep 10 ps of setup in hand (review row Z7).
+* ``scripts/eco_spare_map.py``: a cut may leave a shared inverter on its net and take the
+  inverter's in-cone sinks to a new net with the complement (Z8). ECO 2 now rewires nine spares,
+  moves eight pins and reroutes 31 nets, and its frozen goal follows.
+* The interface, specification and integration notes give the bounds that the RTL meets for the
+  status word's age, the status fields' events, writes around a core reset, the ready outputs
+  after a short core reset, zero-count triggers and SYMBOL_LEN.
+
+Figures, runs F2 to F4
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - Revision (F2)
+     - Base (F3)
+     - ECO 2 (F4)
+   * - Sign-off
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks, ``frozen`` 16 of 16 items
+   * - Setup, func SS; hold at FF
+     - +11.7 ps; +12.1 ps
+     - +16.0 ps; +12.6 ps
+     - +15.6 ps; +12.6 ps
+   * - Power on the workload; for IR
+     - 71.8 mW; 143.8 mW
+     - 71.6 mW; 143.6 mW
+     - 71.6 mW; 143.6 mW
+   * - Static IR drop; sensor pins
+     - VDD 1.19%, VSS 1.10%; 0.70% and 0.79%
+     - VDD 1.08%, VSS 1.05%; 0.70% and 0.79%
+     - as the base
+   * - ``clk`` late insertion and skew at SS
+     - 312.0 and 23.4 ps
+     - 295.1 and 27.7 ps
+     - as the base
+   * - Cells
+     - 84,710 synthesized, 97,584 routed
+     - 84,710 synthesized, 99,084 routed, 2,014 spares in 106 clusters
+     - 0 added, removed, moved or resized; 9 spares used
+   * - Register to nearest cluster; pin stubs
+     - 
+     - worst 20.1 um, 95th percentile 16.1 um; 6,360
+     - 
+   * - Nets rerouted; masks changed
+     - 
+     - 
+     - 31; M2 to M5 and V2 to V4
+   * - STATUS3 counters, setup at SS (base, ECO)
+     - 
+     - +298.7 and +112.8 ps
+     - +180.6 and +85.9 ps
+   * - SLVT share; utilization routed
+     - 9.2%; 62.6%
+     - 7.6%; 62.9%
+     - 7.6%; 62.9%
+   * - Bench, coverage and mutants
+     - 12 runs with the mends' cases; 99.7%; 27 of 30 and 19 of 20
+     - as the revision
+     - 12 runs; 99.7%; 27 of 30 and 19 of 20; 37 of 37 saturation mutants
+   * - Abstract against release 1.2
+     - equal
+     - equal
+     - equal
+
+Known limits
+------------
+
+* The release run of the seven levels (``make signoff SIGNOFF_ARGS=--release`` on a clean clone)
+  was not run, and the three levels were signed off without the release bars. Each was signed
+  off by its own target from a fresh build, with ``record`` passed against the figures of
+  releases 1.4 and 1.5.
+* The four faults remain in releases 1.0 to 1.3 (``csi_engine``, ``csi_engine_eco1``,
+  ``csi_engine_x4`` and ``csi_engine_x4_1300``), which were not laid out again.
+* The launch check reads the RTL only, and covers the two held words; the receiving side and
+  the other crossings rest on the sign-off command's ``crossings`` check.
+* The bench's weaknesses for the mends are listed in the verification notes: the late-drop tries
+  hold the second report's job back to meet the window, and the orphan-metric tries rest on one
+  candidate with about 100 cycles of margin.
+* The DRC deck samples windows, and only the default draw of each new layout was run.
+* Every limit of release 1.5 holds for the base and ECO 2, and every limit of release 1.4 for
+  the revision, apart from the four faults.
+
 Release 1.5
 ===========
 
-Release 1.5 is not made yet: its levels are built and signed off, and its release run has not
-been run. It adds two levels of the low-power revision, each a drop-in replacement for
+Release 1.5 was not made: its levels were built and signed off at commit eeba5ef, and its
+release run was not run. Release 1.6 replaces both levels with their mended layouts. Release
+1.5 added two levels of the low-power revision, each a drop-in replacement for
 ``csi_engine_x4`` with release 1.2's cell name, ports, outline, pins, M9 straps, bumps and
 constraints:
 
 * ``csi_engine_x4_lp_spare``, the revision laid out again with 104 clusters of spare cells, as
-  the base that goes to the fab, with a stub on every spare pin (run B4, routed DEF 0c687e93,
-  ``x4_lp_spare/released_def.sha256``);
+  the base that goes to the fab, with a stub on every spare pin (run B4, routed DEF 0c687e93);
 * ``csi_engine_x4_lp_eco2``, that base with one functional change in metal alone: the STATUS3
-  counters saturate at 255 in place of wrapping (run C9, routed DEF a46ea37e,
-  ``eco/eco2/released_def.sha256``).
+  counters saturate at 255 in place of wrapping (run C9, routed DEF a46ea37e).
 
 Releases 1.0 to 1.4 are unchanged in it, and their routed DEFs keep the hashes 592ff5fb,
 be9029bb, db84a718, fa6dbddd and 22e1422e.
@@ -128,7 +249,7 @@ enable. It draws 71.6 mW on the workload against release 1.2's 157.8 mW. The rev
 from the derivative's sources with two patches of ``x4_lp/patches`` and laid out from
 ``x4_lp/flow`` after the derivative's settings. Releases 1.0 to 1.3 are unchanged in it: their
 routed DEFs keep the hashes 592ff5fb, be9029bb, db84a718 and fa6dbddd, and ``make x4_lp-route``
-builds the revision's, whose hash ``x4_lp/released_def.sha256`` holds (22e1422e).
+builds the revision's, whose hash ``x4_lp/released_def.sha256`` held at that commit (22e1422e).
 
 The release run, L3, ran ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of
 6b27dfb. It rebuilds and signs off releases 1.0 to 1.3 as before, then builds the revision

@@ -148,3 +148,61 @@ RTL leaves different tiles half free.
    * - SLVT share of routed cells
      - 8.2%
      - 7.6%
+
+F4: ECO 2 on the mended base
+============================
+
+F4 is ``make eco2-signoff`` at commit 4c62842: ECO 2's stage run again on F3's routed database
+(mapping, edit, routing of the changed nets on M2 to M5 with every other net held, splice and
+final checks), then the whole sign-off and every project check. The first mapping on F3's base
+found no enable cut for ``reports_sent``: synthesis had given the enable's inverter
+(``_102828_``, output ``_035318_``) a second load, ``sent_seen``, outside the counter's cone, so
+a cut that fed the inverter changed ``sent_seen`` too. The mapping now leaves such an inverter
+on its net and moves its in-cone sink to a new net that carries the complement, a NOR2 of the
+enable and full (review row Z8; ``runs/map_eco2_r16.txt``)::
+
+    eco map: u_csi_sched.reports_sent: _102828_/A stays on _018152_, since _035318_ also leaves the cone, and a NOR2 gives the complement to _138928_/A2
+    eco map: edited base equals the patched synthesis at all 19525 registers on 8192 random states
+
+``SIGNOFF PASS csi_engine_x4_lp_eco2: 30 passed``, ``frozen`` 16 of 16 items with 0 cells added,
+removed, moved or resized and 31 nets rerouted (goal 31), record included, and every project
+check passed (``ECO 2 sign-off: 0 check(s) failed``): the rebuilt DEF's hash (d5bac6dc), the
+abstract, equivalence with the patched RTL, the mask comparison (M2 to M5 and V2 to V4 changed,
+``runs/masks_eco2_r16.txt``), the spares used (9 of 2,014, ``runs/spares_eco2_r16.txt``), the
+37 saturation mutants, the counter timing, the sensor timing and IR, the clock report, the scan
+shift, the simulations, the clock gate bench and the launch check
+(``runs/signoff_eco2_r16.txt``). Its pictures are ``runs/eco2_nets_r16.png`` and
+``runs/eco2_nets_zoom_r16.png``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - C9 (release 1.5)
+     - F4 (mended)
+   * - Setup, func SS; hold at FF
+     - +17.0 ps; +11.9 ps
+     - +15.6 ps; +12.6 ps
+   * - Spares rewired; pins moved; nets rerouted
+     - 8; 4; 30
+     - 9; 8; 31
+   * - Clusters used
+     - c041, c082 (sent), c081, c062 (omitted)
+     - c054 (sent), c061, c075 (omitted)
+   * - Counters' setup at SS, base then ECO: sent; omitted
+     - +194.2 then +142.5 ps; +244.4 then +171.1 ps
+     - +298.7 then +180.6 ps; +112.8 then +85.9 ps
+   * - Counters' hold at FF, base then ECO: sent; omitted
+     - +41.5 then +47.7 ps; +34.9 then +40.4 ps
+     - +40.5 then +44.0 ps; +41.0 then +50.3 ps
+   * - Power on the workload; IR drop; sensor hold at FF
+     - as the base
+     - 71.6 mW; VDD 1.08%, VSS 1.05%; 16.6 ps, as the base
+   * - Bench, coverage and mutants
+     - 12 runs; 99.7%; 28 of 30 and 19 of 20; 37 of 37 saturation mutants
+     - 12 runs with the mends' cases; 99.7% of lines, 99.8% of branches; 27 of 30 and 19 of 20;
+       37 of 37 saturation mutants
+
+Not run: the release bars on any of F2 to F4, further DRC draws beyond each run's default, and
+the release run of all seven levels.

@@ -505,6 +505,17 @@ specification's clock uncertainty. Area is the standard-cell area of the placed 
      - 0
      - 99,084
      - 13,872
+   * - F4
+     - 4c62842
+     - ECO 2 on F3's base, signed off with ``frozen`` passed
+     - 4
+     - +15.6
+     - 0
+     - +12.6 ps
+     - none
+     - 0
+     - 99,084
+     - 13,872
 
 P1 and P2 ran on 05f86a7 with the configuration ring's RTL as it stood before its commit
 (48f4944), which changed it only in the register write of the report shapes. P3 likewise ran
@@ -585,6 +596,13 @@ Records
   ``clock_report_x4_lp_spare.txt``, ``ir_columns_x4_lp_spare.txt``), ECO 2's mapping, counter
   timing, masks and spares used (``map_eco2.txt``, ``masks_eco2.txt``, ``spares_eco2.txt``) and
   its pictures (``eco2_nets.png``, ``eco2_nets_zoom.png``).
+* ``fixes.rst``: F0 to F4, the mends of release 1.6: the tests before the mend
+  (``bench_fixes_before.txt``, ``launch_check.txt``), the revision's, the base's and ECO 2's
+  sign-offs with their summaries (``signoff_x4_lp_r16.txt``, ``signoff_x4_lp_spare_r16.txt``,
+  ``signoff_eco2_r16.txt``), clock, IR, sensor and crossbar reports (``*_r16.txt``), the spare
+  check, ECO 2's mapping, masks and spares used (``spares_x4_lp_spare_r16.txt``,
+  ``map_eco2_r16.txt``, ``masks_eco2_r16.txt``, ``spares_eco2_r16.txt``) and the pictures
+  (``route_x4_lp_r16.png``, ``eco2_nets_r16.png``, ``eco2_nets_zoom_r16.png``).
 * ``eco1.rst``: E1 to E4, the ECO that adds the droop statistics registers, with the block before
   and after it and its pictures (``route_eco1.png``, and ``route_eco1_area.png`` with the ECO's
   cells marked).
