@@ -705,8 +705,9 @@ Low-power revision
 
 ``csi_engine_x4_lp`` (release 1.4) is ``csi_engine_x4`` at 1.2 GHz with each SRAM's clock
 gated by its enable. You take it in place of the four-engine derivative without changing the
-chip's floorplan, routing, bumps or constraints. Its figures come from run L2, on the routed
-DEF that release 1.4 holds (sha256 22e1422e).
+chip's floorplan, routing, bumps or constraints. Release 1.6 lays it out again with the mends of
+its RTL (design review, Mends of release 1.6). Its figures come from run F2, on the routed DEF
+that release 1.6 holds (sha256 2f386650).
 
 These stay as in release 1.2:
 
@@ -719,12 +720,12 @@ These stay as in release 1.2:
 These change, and come from the revision's own views: the Liberty of each mode at each
 corner, the netlist, the SPEF and the power.
 
-The block draws 71.6 mW on the workload at TT, against release 1.2's 157.8 mW, because each
-SRAM is clocked only in the cycles that read or write it (22.4 mW for the 32 SRAMs and the
-sensor, against 108.1 mW). For the chip's IR analysis the block is signed off at 143.6 mW, which
+The block draws 71.8 mW on the workload at TT, against release 1.2's 157.8 mW, because each
+SRAM is clocked only in the cycles that read or write it (22.3 mW for the 32 SRAMs and the
+sensor, against 108.1 mW). For the chip's IR analysis the block is signed off at 143.8 mW, which
 counts each SRAM at the specification's assumption (3 mW for each 256x64 SRAM, 1.5 mW for each
-smaller one) on top of its workload power. At that power the drop is 0.99% on ``VDD`` and 1.11%
-on ``VSS`` with release 1.2's bumps, and 0.70% and 0.80% at the sensor's supply pins. The
+smaller one) on top of its workload power. At that power the drop is 1.19% on ``VDD`` and 1.10%
+on ``VSS`` with release 1.2's bumps, and 0.70% and 0.79% at the sensor's supply pins. The
 block's current moves with its workload more than release 1.2's did: an idle block draws
 little SRAM power, and a burst of snapshot reads draws several banks' 3.4 mW at once.
 
@@ -733,10 +734,10 @@ clock pin, which takes the place of release 1.2's leaf buffer there. The gates' 
 tied low, so in shift an SRAM is clocked only in cycles with its ``ce`` set, which the scan
 data decides, as in release 1.2 the SRAMs' contents are not kept across shift. The three older
 gates on register groups pass the clock whenever ``scan_en`` is high, so every chain shifts as
-in release 1.2: 16 chains of 1,214 and 1,215 flops (``build/csi_engine_x4_lp/scan_chains.txt``).
+in release 1.2: 16 chains of 1,219 and 1,220 flops (``build/csi_engine_x4_lp/scan_chains.txt``).
 The insertion you balance to is over every flop, SRAM and the sensor pin:
 
-.. list-table:: Insertion in ps, over every flop, SRAM and the sensor pin (L2)
+.. list-table:: Insertion in ps, over every flop, SRAM and the sensor pin (F2)
    :header-rows: 1
 
    * - Clock
@@ -746,21 +747,21 @@ The insertion you balance to is over every flop, SRAM and the sensor pin:
      - Max
    * - ``clk``
      - SS
-     - 238.4
-     - 251.1
-     - 272.6
+     - 267.0
+     - 275.5
+     - 288.4
    * - ``clk``
      - FF
-     - 151.1
-     - 166.6
-     - 186.8
+     - 166.3
+     - 180.8
+     - 201.2
 
-With the late derate the largest ``clk`` insertion is 294.8 ps at SS and the skew 36.9 ps
-(``runs/clock_report_x4_lp.txt``). The mean is 12.5 ps later at SS and 9.5 ps later at FF
-than release 1.2's, so a chip that balanced its interface registers to release 1.2 must time
-its interfaces again with the revision's Liberty, or move its registers' clock by that much. The
-sensor interface's worst hold margin is 13.9 ps at FF in both modes
-(``runs/sensor_timing_x4_lp.txt``).
+With the late derate the largest ``clk`` insertion is 312.0 ps at SS and the skew 23.4 ps
+(``runs/clock_report_x4_lp_r16.txt``). The mean is 36.9 ps later at SS and 23.7 ps later at FF
+than release 1.2's, and 24.4 and 14.2 ps later than release 1.4's layout of the revision, so a
+chip that balanced its interface registers to either must time its interfaces again with the
+revision's Liberty, or move its registers' clock by that much. The sensor interface's worst hold
+margin is 16.8 ps at FF (``runs/sensor_timing_x4_lp_r16.txt``).
 
 ``make x4_lp-handoff`` writes the views into ``build/csi_engine_x4_lp/views``, reads them back
 in eleven steps and copies them into ``build/csi_engine_x4_lp/handoff`` under the level's name
@@ -776,8 +777,8 @@ cells, and ``csi_engine_x4_lp_eco2`` (release 1.5) is that base with the STATUS3
 to saturate in metal alone. Both replace ``csi_engine_x4`` at the chip as the revision does: the
 cell name, the ports, the outline, every pin's layer and rectangle, the M9 straps, the bumps,
 the constraints and the sensor stay as in release 1.2, and each level's LEF equals release
-1.2's. The base's figures come from run B4 (routed DEF 0c687e93) and the ECO's from run C9
-(routed DEF a46ea37e).
+1.2's. Release 1.6 lays both out again with the mends of the RTL: the base's figures come from
+run F3 (routed DEF e1a14a8c) and the ECO's from run F4 (routed DEF d5bac6dc).
 
 Function
 --------
@@ -791,11 +792,11 @@ count of 0xFF as "255 or more". Nothing else changes at the ports.
 Spare map
 ---------
 
-The base holds 104 clusters of 19 cells (two NOR4, NAND4, NAND2, NOR2, AND2, OR2, AOI22,
+The base holds 106 clusters of 19 cells (two NOR4, NAND4, NAND2, NOR2, AND2, OR2, AOI22,
 OAI22, AO22, XOR2, XNOR2, two inverters, two buffers, a hold buffer, a scan flop and a tie
-cell, all RVT), 1,976 cells in all. Every register lies within 20.0 um of a cluster (95% within
+cell, all RVT), 2,014 cells in all. Every register lies within 20.1 um of a cluster (95% within
 16.1 um). ``build/csi_engine_x4_lp_spare/spares.txt`` lists every spare with its cluster, region,
-master and place, and ``runs/spares_x4_lp_spare.png`` shows them on the placed base.
+master and place, and ``runs/spares_x4_lp_spare_r16.png`` shows them on the placed base (F3).
 
 .. list-table::
    :header-rows: 1
@@ -811,7 +812,7 @@ master and place, and ``runs/spares_x4_lp_spare.png`` shows them on the placed b
      - 5, 1, 1, 2
      - over each module's registers, one for each 400
    * - Channel
-     - 21
+     - 23
      - at registers still over 20 um from a cluster, in the gaps between banks and at the
        pin channels' ends
 
@@ -835,12 +836,12 @@ a new spare.
 Figures
 -------
 
-Both levels draw 71.9 mW on the workload at TT and are signed off at 143.9 mW for the chip's IR
-analysis, with a drop of 0.99% on ``VDD`` and 1.06% on ``VSS`` and 0.70% and 0.80% at the
-sensor's pins. The ``clk`` insertion over every flop, SRAM and the sensor pin is 238.3 to 264.8
-ps at SS (late at most 284.0 ps, skew 25.5 ps) and 150.2 to 178.8 ps at FF, and the sensor
-interface's worst hold margin is 17.3 ps at FF
-(``runs/clock_report_x4_lp_spare.txt``, ``runs/timing_x4_lp_spare.txt``). ECO 2 leaves the clock
+Both levels draw 71.6 mW on the workload at TT and are signed off at 143.6 mW for the chip's IR
+analysis, with a drop of 1.08% on ``VDD`` and 1.05% on ``VSS`` and 0.70% and 0.79% at the
+sensor's pins. The ``clk`` insertion over every flop, SRAM and the sensor pin is 247.3 to 273.5
+ps at SS (late at most 295.1 ps, skew 27.7 ps) and 153.8 to 188.4 ps at FF, and the sensor
+interface's worst hold margin is 16.6 ps at FF (``runs/clock_report_x4_lp_spare_r16.txt``,
+``runs/signoff_x4_lp_spare_r16.txt``). ECO 2 leaves the clock
 tree and every pin as the base has them, so its interface timing is the base's; take its Liberty
 and SPEF for the counters' paths. ``make x4_lp_spare-handoff`` and ``make eco2-handoff`` write the
 views under each level's name into ``build/csi_engine_x4_lp_spare/handoff`` and
@@ -850,7 +851,8 @@ eco2-abstract-check`` compare each LEF and the M9 straps with release 1.2's.
 ECO 2's masks
 -------------
 
-ECO 2 uses eight spares (two NOR4, an AND2 and an OR2 for each counter) and moves four pins.
+ECO 2 uses nine spares (two NOR4, an AND2 and an OR2 for each counter, and a NOR2 for the
+reports sent count, whose enable's inverter also drives ``sent_seen``) and moves eight pins.
 Its merged layout differs from the base's on M2, M3, M4, M5 and V2 to V4 only
 (``scripts/compare_masks.py``, ``make eco2-mask-check``). A spin of the base to ECO 2 needs new
 masks for those seven layers and keeps every other mask: the base layers, M1, V0, V1, and V5 to

@@ -1791,15 +1791,16 @@ are set in three passes:
    ring node (2), one for each 400 registers, at the centres of gravity of groups formed by
    halving each module's registers along their longer side.
 #. A cluster at the farthest register, again and again, until every register is within 20 um
-   (Manhattan, cell centre to cluster centre): 21 clusters, which fall in the gaps between banks
+   (Manhattan, cell centre to cluster centre): 23 clusters, which fall in the gaps between banks
    beside the pin channels and at the channels' ends.
 
-That gives 104 clusters and 1,976 cells, 2.1% of the placed cells, and 192.6 um2 of cell
-area (0.4% of the core). The clusters are more than the 90 to 100 first estimated because 74
-tiles have half their rows free, and each holds 19 cells, where the estimate took about 16.
-The floorplan checks (``scripts/check_spares.py``) allow 25 um from any register to its nearest
-cluster. In the base the worst register lies 20.0 um from one
-(``u_snap_ingest.in_data[25]``, cluster c028), and 95% lie within 16.1 um.
+In release 1.6 (run F3) that gives 106 clusters and 2,014 cells, 2.1% of the placed cells, and
+196.3 um2 of cell area (0.4% of the core); release 1.5's layout had 21 clusters of the third
+kind and 104 in all. The clusters are more than the 90 to 100 first estimated because 74 tiles
+have half their rows free, and each holds 19 cells, where the estimate took about 16. The
+floorplan checks (``scripts/check_spares.py``) allow 25 um from any register to its nearest
+cluster. In the base the worst register lies 20.1 um from one
+(``u_snap_store.g_bank[2].stage_data[35]``, cluster c022), and 95% lie within 16.1 um.
 
 Pin stubs
 ---------
@@ -1819,8 +1820,8 @@ enclosure gives 28). The routing stage (``x4_lp_spare/flow/stubs.tcl``, called f
 nearest the preferred one where each keeps 32 nm end to end from every other stub on its track
 and either runs alongside a stub on the next track or keeps 20 nm from its corner, as though
 every pin were on a net of its own. The scan flop's D, SI and SE have M2 shapes of their own and
-need none. That gives 6,240 stubs: 1,872 on the open outputs, each on a net of its own named
-``spare_cNNN_ROLE_PIN`` (``dont_touch``), and 4,368 on the tie nets' pins. While the router
+need none. That gives 6,360 stubs in run F3: 1,908 on the open outputs, each on a net of its own
+named ``spare_cNNN_ROLE_PIN`` (``dont_touch``), and 4,452 on the tie nets' pins. While the router
 runs, a block pin on each stub's M2 stands in for its cell pin, so that it routes the tie nets
 to the stubs and every other net around them; then the cell pins go back on their nets and the
 stubs join their wiring. The final stage's repair moves wires beside some stubs (87 on 22 nets
@@ -1836,32 +1837,52 @@ Cost
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 28 18 18 18 18
 
    * - Figure
      - Revision (L2)
      - Base (B4)
+     - Revision (F2)
+     - Base (F3)
    * - Cells, placed
      - 91,397
      - 93,375
+     - 91,393
+     - 93,407
    * - Cells, routed
      - 96,924
      - 99,153
+     - 97,584
+     - 99,084
    * - Utilization, placed and routed
      - 61.5% and 62.5%
+     - 61.9% and 62.9%
+     - 61.5% and 62.6%
      - 61.9% and 62.9%
    * - Standard-cell area
      - 13,683 um2
      - 13,885 um2
+     - 13,739 um2
+     - 13,872 um2
    * - Setup at SS, func
      - +6.0 ps
      - +17.0 ps
+     - +11.7 ps
+     - +16.0 ps
    * - Hold at FF, both modes
      - +10.0 ps
      - +11.9 ps
+     - +12.1 ps
+     - +12.6 ps
    * - Workload power
      - 71.6 mW
      - 71.9 mW
+     - 71.8 mW
+     - 71.6 mW
+
+L2 and B4 are release 1.4's and 1.5's layouts, F2 and F3 release 1.6's with the mends. F2's
+repairs keep 10 ps of setup in hand, which the base's do not, so F2 against F3 is not the spares'
+cost alone.
 
 The spares leak and load their tie cells only, so the workload power rises by 0.3 mW. The
 setup figure moved because the placer's result moved, not because of the spares, which hold no
@@ -1913,12 +1934,16 @@ NOR4 and an AND2 in the kit. The ECO stage finds the change and its mapping by s
 #. For each counter, every net in the base's fan-in of its bits is tried as the enable cut: its
    sinks inside the cone are fed the net with full applied (AND not-full where the counter reads
    the enable high, OR full where it reads it low), and the cut must give the patched
-   synthesis's next state at every register. Three cuts serve each counter. A low cut is taken,
-   because an OR2 of it and full adds one gate and no inverter.
+   synthesis's next state at every register. A low cut is taken where one serves, because an
+   OR2 of it and full adds one gate and no inverter. Where a sink of the cut is an inverter whose
+   output also leaves the counter's cone, that inverter stays on the cut net and its sinks inside
+   the cone move to a second new net carrying the complement (a NOR2 of the cut and full for a
+   low cut). In run F4 three cuts serve reports omitted and one, through such an inverter that
+   also drives ``sent_seen``, serves reports sent.
 #. Full is built from the cluster nearest the counter's registers (NOR4, NOR4, AND2), and the
    OR2 from the cluster nearest the cut's sinks, so that only full crosses the distance between
    the counter and its enable.
-#. The edited netlist is simulated against the patched synthesis at all 19,457 registers on
+#. The edited netlist is simulated against the patched synthesis at all 19,525 registers on
    8,192 random states, with each counter all ones in a quarter of them.
 
 .. list-table::
@@ -1930,16 +1955,17 @@ NOR4 and an AND2 in the kit. The ECO stage finds the change and its mapping by s
      - Full (cluster)
      - Enable gate (cluster)
    * - reports sent
-     - ``_054010_`` at ``_121633_/A``, ``_121634_/A``, ``_141693_/A1``
-     - NOR4, NOR4, AND2 of c041
-     - OR2 of c082, 7.9 um from the sinks
+     - ``_018152_`` at ``_102878_/A1``, ``_102879_/A``, ``_138928_/B2``; its inverter
+       ``_102828_`` stays, and its sink ``_138928_/A2`` takes the complement
+     - NOR4, NOR4, AND2 of c054
+     - OR2 and NOR2 of c054, 14.1 um from the sinks
    * - reports omitted
-     - ``_053834_`` at ``rebuffer4995/A``
-     - NOR4, NOR4, AND2 of c081
-     - OR2 of c062, 8.1 um from the sink
+     - ``_063179_`` at ``_129799_/A``, ``_129800_/A``, ``_129920_/A1``, ``_139134_/A2``
+     - NOR4, NOR4, AND2 of c061
+     - OR2 of c075, 9.8 um from the sinks
 
-Eight spares are used and four pins move. No gate is freed, since every cut net keeps its
-driver's other loads.
+The cut names are those of run F4's base. Nine spares are used and eight pins move. No gate is
+freed, since every cut net keeps its driver's other loads.
 
 Edit and routing
 ----------------
@@ -1947,8 +1973,8 @@ Edit and routing
 The edit stage (``eco/eco2/flow/edit.tcl``) reads the base's routed database, clears
 ``dont_touch`` on each spare that it uses before rewiring it (the database refuses to connect or
 disconnect a pin of a ``dont_touch`` instance), moves its inputs off the tie net, connects the
-moved pins and takes the wires off the 30 changed nets. A new net that a spare output drives
-takes the name of that output's stub net (``spare_c041_nor4_0_y`` for the reports sent count's
+moved pins and takes the wires off the 31 changed nets. A new net that a spare output drives
+takes the name of that output's stub net (``spare_c054_nor4_0_y`` for the reports sent count's
 first half of full, and so on), which keeps its stub and gains the loads, so that no net of the
 base is removed. The stage records where each pin of a changed net meets its net in the base:
 a spare pin's stub from the base's list, and the VIA12s that land on any other cell's pin. A pin
@@ -1961,7 +1987,7 @@ removed, moved or resized.
 The router would move neighbours and clock trunks if it were let loose on the routed database.
 The route stage (``eco/eco2/flow/route.tcl``) therefore reads the edited DEF in a scratch
 session, turns every other net's wires into special wiring, which the router keeps and routes
-around, and routes only the 30 changed nets on M2 to M5. Each of their 252 pin connections on M1
+around, and routes only the 31 changed nets on M2 to M5. Each of their 231 pin connections on M1
 is taken off for the session, and a block pin on the base VIA12's M2 enclosure (with the stub's
 M2 on a spare pin) stands in for it, so that the router reaches every pin on M2 and draws no
 VIA12. The scan flop's pins on M2 stay as they are. ``scripts/eco_splice.py`` splices the new
@@ -1978,11 +2004,13 @@ changed net.
      - Why
    * - 16
      - QN nets of the two counters, which gain a NOR4 input
-   * - 2
-     - cut nets, which lose their sinks to the OR2 and gain its input
-   * - 8
-     - stub nets of the used spares' outputs: full, its halves and the new enables
-   * - 4
+   * - 3
+     - cut nets and the inverter output whose sink moves, which lose sinks to the new gates and
+       gain their inputs
+   * - 9
+     - stub nets of the used spares' outputs: full, its halves, the new enables and the
+       complement
+   * - 3
      - tie nets of the clusters whose spares are used
 
 Changed masks

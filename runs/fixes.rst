@@ -101,7 +101,9 @@ abstract against release 1.2's, equivalence, the spare check at placement and af
 the sensor timing and IR, the clock report, the SRAM gate check, the scan shift, the
 simulations, the clock gate bench and the launch check (``runs/signoff_x4_lp_spare_r16.txt``).
 The spare stage placed 106 clusters, two more than in B4, because the placement of the mended
-RTL leaves different tiles half free.
+RTL leaves different tiles half free (``runs/spares_x4_lp_spare_r16.png``). Of the 106 spare
+flops, 104 are on ``clk`` and 2 on ``clk_ring``, and the farthest lies 38.0 um from its clock
+driver (33.2 um in B4).
 
 .. list-table::
    :header-rows: 1
