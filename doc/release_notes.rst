@@ -120,7 +120,9 @@ Known limits
 * The bench's weaknesses for the mends are listed in the verification notes: the late-drop tries
   hold the second report's job back to meet the window, and the orphan-metric tries rest on one
   candidate with about 100 cycles of margin.
-* The DRC deck samples windows, and only the default draw of each new layout was run.
+* The DRC deck samples windows: the default draw and one seeded draw of each new layout covered
+  176 (revision) and 177 (base, ECO 2) of 525 windows with no judged marker; the others were not
+  checked.
 * Every limit of release 1.5 holds for the base and ECO 2, and every limit of release 1.4 for
   the revision, apart from the four faults.
 

@@ -206,5 +206,11 @@ shift, the simulations, the clock gate bench and the launch check
      - 12 runs with the mends' cases; 99.7% of lines, 99.8% of branches; 27 of 30 and 19 of 20;
        37 of 37 saturation mutants
 
-Not run: the release bars on any of F2 to F4, further DRC draws beyond each run's default, and
-the release run of all seven levels.
+DRC: besides each sign-off's default draw, one further draw of each layout (``signoff run -j 3
+TOML --only drc --seed 1 --out build/signoff/LEVEL_drc_seed1``) passed with no judged marker
+(108,516, 107,505 and 107,519 markers in 15 rules that stock blocks break too). Together the two
+draws covered 176 of the revision's 525 windows and 177 of the base's and of ECO 2's
+(``scripts/drc_windows.py``); the other windows were not checked.
+
+Not run: the release bars on any of F2 to F4, further DRC draws, and the release run of all
+seven levels.
