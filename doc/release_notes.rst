@@ -110,9 +110,9 @@ Known limits
 ------------
 
 * The release run of the seven levels (``make signoff SIGNOFF_ARGS=--release`` on a clean clone)
-  was not run, and the three levels were signed off without the release bars. Each was signed
-  off by its own target from a fresh build, with ``record`` passed against the figures of
-  releases 1.4 and 1.5.
+  was not run, so release 1.6 is not made. Each level was signed off by its own target from a
+  fresh build (F2 to F4), and again with the release bars on that build (F5 to F7, ``SIGNOFF
+  PASS`` at all three, ``runs/release_bars_r16.txt``).
 * The four faults remain in releases 1.0 to 1.3 (``csi_engine``, ``csi_engine_eco1``,
   ``csi_engine_x4`` and ``csi_engine_x4_1300``), which were not laid out again.
 * The launch check reads the RTL only, and covers the two held words; the receiving side and

@@ -212,5 +212,17 @@ TOML --only drc --seed 1 --out build/signoff/LEVEL_drc_seed1``) passed with no j
 draws covered 176 of the revision's 525 windows and 177 of the base's and of ECO 2's
 (``scripts/drc_windows.py``); the other windows were not checked.
 
-Not run: the release bars on any of F2 to F4, further DRC draws, and the release run of all
-seven levels.
+F5 to F7: the release bars
+===========================
+
+Each of the three layouts was signed off again with the release bars, which leave nothing open
+and hold the main figures within 2% of ``runs/signoff.csv``, on the build of its own run
+(``signoff run -j 8 signoff/LEVEL.toml --release``, at commit 3eddafb, with the final bench;
+``runs/release_bars_r16.txt``):
+
+* F5, the revision on F2's layout: ``SIGNOFF PASS csi_engine_x4_lp: 29 passed``, record 17 of 17;
+* F6, the base on F3's layout: ``SIGNOFF PASS csi_engine_x4_lp_spare: 29 passed``, record 17 of 17;
+* F7, ECO 2 on F4's layout: ``SIGNOFF PASS csi_engine_x4_lp_eco2: 30 passed``, ``frozen`` 16 of 16
+  items, record 17 of 17.
+
+Not run: further DRC draws, and the release run of all seven levels from a clean clone.

@@ -516,6 +516,39 @@ specification's clock uncertainty. Area is the standard-cell area of the placed 
      - 0
      - 99,084
      - 13,872
+   * - F5
+     - 3eddafb
+     - revision, F2's layout with the release bars
+     - 4
+     - +11.7
+     - 0
+     - +12.1 ps
+     - none
+     - 0
+     - 97,584
+     - 13,739
+   * - F6
+     - 3eddafb
+     - spare-cell base, F3's layout with the release bars
+     - 4
+     - +16.0
+     - 0
+     - +12.6 ps
+     - none
+     - 0
+     - 99,084
+     - 13,872
+   * - F7
+     - 3eddafb
+     - ECO 2, F4's layout with the release bars
+     - 4
+     - +15.6
+     - 0
+     - +12.6 ps
+     - none
+     - 0
+     - 99,084
+     - 13,872
 
 P1 and P2 ran on 05f86a7 with the configuration ring's RTL as it stood before its commit
 (48f4944), which changed it only in the register write of the report shapes. P3 likewise ran
@@ -555,7 +588,8 @@ revision's first layout, whose whole sign-off failed only on setup, F2 the revis
 repairs keeping 10 ps in hand, F3 the spare-cell base and F4 ECO 2 on F3's base, each a whole
 sign-off from a fresh build; they supersede L2, B4, B5 and C9 for these levels. F2's global
 routing ended with 56 edges over the derated capacity and F3's with 21, each with free tracks.
-F1's placed-cell count was not kept; its build was replaced by F2's.
+F1's placed-cell count was not kept; its build was replaced by F2's. F5 to F7 are F2 to F4's layouts signed off
+again with the release bars.
 Cell area is the sign-off command's standard-cell area of the routed block, and placed cells its
 count of the routed block's instances from S1 on.
 
@@ -596,10 +630,10 @@ Records
   ``clock_report_x4_lp_spare.txt``, ``ir_columns_x4_lp_spare.txt``), ECO 2's mapping, counter
   timing, masks and spares used (``map_eco2.txt``, ``masks_eco2.txt``, ``spares_eco2.txt``) and
   its pictures (``eco2_nets.png``, ``eco2_nets_zoom.png``).
-* ``fixes.rst``: F0 to F4, the mends of release 1.6: the tests before the mend
+* ``fixes.rst``: F0 to F7, the mends of release 1.6: the tests before the mend
   (``bench_fixes_before.txt``, ``launch_check.txt``), the revision's, the base's and ECO 2's
   sign-offs with their summaries (``signoff_x4_lp_r16.txt``, ``signoff_x4_lp_spare_r16.txt``,
-  ``signoff_eco2_r16.txt``), clock, IR, sensor and crossbar reports (``*_r16.txt``), the spare
+  ``signoff_eco2_r16.txt``) and F5 to F7 with the release bars (``release_bars_r16.txt``), clock, IR, sensor and crossbar reports (``*_r16.txt``), the spare
   check, ECO 2's mapping, masks and spares used (``spares_x4_lp_spare_r16.txt``,
   ``map_eco2_r16.txt``, ``masks_eco2_r16.txt``, ``spares_eco2_r16.txt``) and the pictures
   (``route_x4_lp_r16.png``, ``eco2_nets_r16.png``, ``eco2_nets_zoom_r16.png``).
