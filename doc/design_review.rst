@@ -660,7 +660,7 @@ Four faults of the RTL were found after release 1.5 by cases worked through the 
 rules, and they hold in every level. Release 1.6 mends them in ``csi_engine_x4_lp``,
 ``csi_engine_x4_lp_spare`` and ``csi_engine_x4_lp_eco2`` (``fixes/patches``); the earlier
 levels keep them as known limits. Rows Z1 to Z4 are the faults, and Z5 to Z8 what was found in
-the work. Runs F0 to F4 are in *Runs of the mends*.
+the work. Runs F0 to F7 are in *Runs of the mends*.
 
 .. list-table::
    :header-rows: 1
