@@ -20,7 +20,6 @@ export FLOW_HOME THREADS
 # Sources, in the order of the design description. A derivative names its own description and top on make's
 # command line, with the file of layout settings that are read after the block's (FLOW_VARIANT) and the folder that
 # it lays out from (LAYOUT_ROOT), whose flow/ holds its settings and macro placement beside the block's scripts.
-DESIGN_JSON := design.json
 FLOW_VARIANT :=
 LAYOUT_ROOT :=
 export FLOW_VARIANT
@@ -28,7 +27,25 @@ ifneq ($(LAYOUT_ROOT),)
 LAYOUT := env --chdir=$(LAYOUT_ROOT) $(LAYOUT)
 endif
 IN_LAYOUT_ROOT := $(if $(LAYOUT_ROOT),cd $(LAYOUT_ROOT) &&)
+
+# Mends of the scheduler, the engines and the ring node's handshakes, which every level carries, each with the
+# bench cases of its engine count
+FIX_PATCHES := $(sort $(wildcard fixes/patches/*.patch))
+FIX_RTL_PATCH := fixes/patches/10-rtl.patch
+
+# The block is built from a mended copy of the released sources, made as the ECO's copies are. A derivative names
+# its own description on make's command line. The copy is made before any goal of the block is read, and only
+# then, since the derivatives' goals can run side by side.
+BASE_SRC := build/csi_engine/src
+BASE_PATCHES := $(FIX_RTL_PATCH) $(sort $(wildcard fixes/three_engine/*.patch))
+ifeq ($(origin DESIGN_JSON),undefined)
+DESIGN_JSON := $(BASE_SRC)/design.json
+ifneq ($(filter-out x4-% x4_1300-% x4_lp-% x4_lp_spare-% eco2-% clean,$(or $(MAKECMDGOALS),all)),)
+include $(BASE_SRC)/sources.mk
+endif
+else
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+endif
 
 # Kit cells of every threshold flavour at one corner
 kit_libs = $(foreach vt,LVT RVT SLVT,\
@@ -391,6 +408,15 @@ gate-timing: $(BUILD)/6_final.odb
 	  tail -n 1 $(BUILD)/reports/gate_timing_$$corner.txt; \
 	done
 
+# Alarm latency and four-state reset simulations of the block's mended copy
+.PHONY: sims launch-check
+sims: $(BASE_SRC)/design.json
+	DESIGN=$(BASE_SRC)/design.json BENCH=$(BASE_SRC)/tb WORK=$(BUILD)/sims tests/run_sims.sh
+
+# Held words of the ring node's handshakes, loaded on their own domain's state alone
+launch-check: $(BASE_SRC)/design.json
+	python3 scripts/check_launch.py $<
+
 # Every test of the project, as CI runs it
 test:
 	bash scripts/run_tests.sh
@@ -405,12 +431,24 @@ check: $(BUILD)/3_place.odb
 routed-check: $(BUILD)/6_final.odb
 	python3 scripts/check_floorplan.py $(BUILD)/6_final.def
 
-# Whole sign-off of a fresh build, then the project's own checks, for the block, the ECO'd block, the four-engine
-# derivative, its 1.3 GHz speed grade and its low-power revision in turn. Every check runs, and any failure fails the target. SIGNOFF_ARGS = --record renews
-# runs/signoff.csv.
+# Whole sign-off of a fresh build of every level in turn: the block, the ECO'd block, the four-engine derivative, its
+# 1.3 GHz speed grade, its low-power revision, the revision's spare-cell base and ECO 2. Every level runs, and any
+# failure fails the target. SIGNOFF_ARGS = --record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= $(THREADS)
 signoff:
 	$(MAKE) clean
+	failed=0; \
+	for level in block x4 x4_1300 x4_lp x4_lp_spare eco2; do \
+	  $(MAKE) $$level-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || failed=$$((failed + 1)); \
+	done; \
+	echo "signoff target: $$failed level(s) failed"; \
+	test $$failed -eq 0
+
+# Whole sign-off of the block from a fresh build and of its ECO on that build, then the project's own checks on
+# each. Every check runs, and any failure fails the target.
+.PHONY: block-signoff
+block-signoff:
+	rm -rf $(BUILD) $(ECO_BUILD)
 	$(MAKE) route
 	$(MAKE) power-sources
 	failed=0; \
@@ -428,7 +466,8 @@ signoff:
 	cat $(BUILD)/reports/6_final_clock.txt; \
 	python3 scripts/check_floorplan.py $(BUILD)/3_place.def || failed=$$((failed + 1)); \
 	python3 scripts/check_floorplan.py $(BUILD)/6_final.def || failed=$$((failed + 1)); \
-	tests/run_sims.sh || failed=$$((failed + 1)); \
+	$(MAKE) sims || failed=$$((failed + 1)); \
+	$(MAKE) launch-check || failed=$$((failed + 1)); \
 	$(MAKE) released-check || failed=$$((failed + 1)); \
 	$(MAKE) eco || failed=$$((failed + 1)); \
 	$(MAKE) eco-frozen-check || failed=$$((failed + 1)); \
@@ -437,15 +476,10 @@ signoff:
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP)_$(ECO).toml $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_BUILD)/logs/signoff.log \
 	  || failed=$$((failed + 1)); \
 	for check in eco-sensor-timing eco-worst-paths eco-clock-insertion eco-sensor-ir eco-scan-shift eco-floorplan-check \
-	  eco-power-sources eco-sims; do \
-	  $(MAKE) $$check || { echo "signoff target: $$check failed"; failed=$$((failed + 1)); }; \
+	  eco-power-sources eco-sims eco-launch-check; do \
+	  $(MAKE) $$check || { echo "block sign-off: $$check failed"; failed=$$((failed + 1)); }; \
 	done; \
-	$(MAKE) x4-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || failed=$$((failed + 1)); \
-	$(MAKE) x4_1300-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || failed=$$((failed + 1)); \
-	$(MAKE) x4_lp-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || failed=$$((failed + 1)); \
-	$(MAKE) x4_lp_spare-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || failed=$$((failed + 1)); \
-	$(MAKE) eco2-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || failed=$$((failed + 1)); \
-	echo "signoff target: $$failed check(s) failed"; \
+	echo "block sign-off: $$failed check(s) failed"; \
 	test $$failed -eq 0
 
 clean:
@@ -467,3 +501,17 @@ include x4_lp/x4_lp.mk
 # Spare-cell base of the revision, and ECO 2 on it
 include x4_lp_spare/x4_lp_spare.mk
 include eco/eco2/eco2.mk
+
+# Mended copy of the released block, and the list of its sources for the block's goals
+.PHONY: src
+src: $(BASE_SRC)/design.json
+
+build/csi_engine/stamps/src: $(ECO_RELEASED) $(BASE_PATCHES) scripts/eco_copy.py FORCE
+	$(call stamp,$(BASE_PATCHES))
+
+$(BASE_SRC)/design.json: build/csi_engine/stamps/src
+	python3 scripts/eco_copy.py --out $(BASE_SRC) $(BASE_PATCHES)
+
+$(BASE_SRC)/sources.mk: $(BASE_SRC)/design.json
+	python3 -c 'import json, sys; print("RTL :=", " ".join(json.load(open(sys.argv[1]))["files"]))' $< > $@.new
+	mv $@.new $@

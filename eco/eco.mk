@@ -3,7 +3,9 @@
 ECO := eco1
 ECO_BUILD := build/$(TOP)_$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
+# Patches of release 1.1, and with them the mends
+ECO_RELEASED_PATCHES := $(sort $(wildcard eco/patches/*.patch))
+ECO_PATCHES := $(ECO_RELEASED_PATCHES) $(FIX_RTL_PATCH) $(sort $(wildcard fixes/three_engine_eco1/*.patch))
 ECO_RELEASED := $(shell find rtl tb tests/cases sim views model -type f -not -path '*/__pycache__/*' | sort) design.json
 
 .PHONY: eco-src eco-synth
@@ -130,6 +132,11 @@ $(ECO_BUILD)/route.png: $(ECO_BUILD)/6_final.odb eco/flow/picture.tcl eco/flow/s
 .PHONY: eco-sims eco-equiv
 eco-sims: $(ECO_SRC)/design.json
 	DESIGN=$(ECO_SRC)/design.json BENCH=$(ECO_SRC)/tb WORK=$(ECO_BUILD)/sims tests/run_sims.sh
+
+# Held words of the ring node's handshakes, loaded on their own domain's state alone
+.PHONY: eco-launch-check
+eco-launch-check: $(ECO_SRC)/design.json
+	python3 scripts/check_launch.py $<
 
 # Equivalence of the ECO's routed netlist with the patched RTL, in functional mode, through its synthesized netlist
 eco-equiv: $(ECO_BUILD)/equiv/6_final.pass

@@ -35,6 +35,7 @@ x4_steps() {
   passed=0
   failed=0
   step "derivative: patched copy" make x4-src
+  step "derivative: held words load on their own domain's state" make x4-launch-check
   step "derivative: reference model of the copy" python3 -m pytest -q $x4/src/model
   step "derivative: lock, design, bench, coverage and mutants" signoff run -j 8 signoff/csi_engine_x4.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/csi_engine_x4.ci
@@ -65,6 +66,7 @@ x13_steps() {
   passed=0
   failed=0
   step "speed grade: patched copy" make x4_1300-src
+  step "speed grade: held words load on their own domain's state" make x4_1300-launch-check
   step "speed grade: lock, design and bench" signoff run -j 4 signoff/csi_engine_x4_1300.toml \
     --only lock,design,bench --out build/signoff/csi_engine_x4_1300.ci
   step "speed grade: synthesis" make x4_1300-synth
@@ -171,6 +173,8 @@ x4_pid=$!
 spare_log=build/spare_tests.log
 spare_steps > $spare_log 2>&1 &
 spare_pid=$!
+step "mended copy" make src
+step "held words load on their own domain's state" make launch-check
 step "lock, design, bench, coverage and mutants" signoff run -j $threads signoff/csi_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/csi_engine.ci
 step "synthesis" make synth
 step "floorplan and placement" make place
@@ -186,13 +190,14 @@ step "IR feed points match the routed straps" bash -c "python3 scripts/power_sou
 step "hand-off views and their read-back" make views-check
 step "equivalence of the routed netlist" make equiv
 step "scan shift of the routed netlist" make scan-shift
-step "alarm latency and four-state reset" tests/run_sims.sh
+step "alarm latency and four-state reset" make sims
 
 # Release 1.1: the ECO on the released database
 eco=build/csi_engine_eco1
 step "released DEF keeps its hash" make released-check
 step "patched copy" make eco-src
 step "reference model of the patched copy" python3 -m pytest -q $eco/src/model
+step "ECO: held words load on their own domain's state" make eco-launch-check
 step "ECO lock, design, bench, coverage and mutants" signoff run -j $threads signoff/csi_engine_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/csi_engine_eco1.ci
 step "ECO stage" make eco
 step "ECO frozen table matches the stage" make eco-frozen-check

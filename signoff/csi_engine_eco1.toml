@@ -92,13 +92,13 @@ reason = "toggle requests and acknowledges of the configuration and status hands
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_ring.config_hold", "u_cfg_ring.status_hold"]
-reason = "held words, loaded by the receiving side only when its synchronized request toggles, and never changed while a transfer is in flight"
+reason = "held words, loaded by the sending side in every cycle without a transfer in flight and by the receiving side only when its synchronized request toggles, so never changed while a transfer is in flight, and loaded at a launch edge from the same state whether or not a reset is asserted at it (scripts/check_launch.py)"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_ring_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, released through the two-flop reset synchronizers"
+reason = "asynchronous reset pins, asserted at once and released through the two-flop reset synchronizers. Of each handshake, only the request flop takes a reset as it asserts, so a transfer launched at that edge leaves whole or not at all"
 
 [[crossing]]
 scheme = "other"

@@ -3,7 +3,9 @@
 X4 := csi_engine_x4
 X4_BUILD := build/$(X4)
 X4_SRC := $(X4_BUILD)/src
-X4_PATCHES := $(ECO_PATCHES) $(sort $(wildcard x4/patches/*.patch))
+# Patches of releases 1.1 and 1.2, and with them the mends
+X4_RELEASED_PATCHES := $(ECO_RELEASED_PATCHES) $(sort $(wildcard x4/patches/*.patch))
+X4_PATCHES := $(X4_RELEASED_PATCHES) $(FIX_PATCHES)
 X4_SETTINGS := x4/flow/settings.tcl
 X4_MACROS := x4/flow/macros.tcl
 # Layout scripts of the derivative's own, which take the place of the block's of the same name
@@ -13,7 +15,8 @@ X4_THREADS := 8
 
 .PHONY: x4-src x4-root
 
-# Copy of the released design with release 1.1's patches and the derivative's, and its cases from its own generator
+# Copy of the released design with release 1.1's patches, the derivative's and the mends, and its cases from its own
+# generator
 x4-src: $(X4_SRC)/design.json
 
 $(X4_BUILD)/stamps/src: $(ECO_RELEASED) $(X4_PATCHES) scripts/eco_copy.py FORCE
@@ -60,6 +63,11 @@ x4-released-check: $(X4_SRC)/design.json $(X4_ROOT)/flow/settings.tcl
 	if [ "$$expected" = "$$actual" ]; then echo "derivative DEF: PASS: sha256 $$actual as at release 1.2"; \
 	else echo "derivative DEF: FAIL: sha256 $$actual, release 1.2 has $$expected"; exit 1; fi
 
+# Held words of the ring node's handshakes, loaded on their own domain's state alone
+.PHONY: x4-launch-check
+x4-launch-check: $(X4_SRC)/design.json
+	python3 scripts/check_launch.py $<
+
 # Whole sign-off of the derivative from a fresh build, its hand-off views, then the project's own checks on it.
 # Every check runs, and any failure fails the target.
 .PHONY: x4-signoff
@@ -75,7 +83,7 @@ x4-signoff:
 	signoff run -j $(X4_THREADS) signoff/$(X4).toml $(SIGNOFF_ARGS) 2>&1 | tee $(X4_BUILD)/logs/signoff.log \
 	  || failed=$$((failed + 1)); \
 	for check in x4-sensor-timing x4-worst-paths x4-clock-insertion x4-crossbar-timing x4-check x4-routed-check \
-	  x4-scan-shift x4-sims; do \
+	  x4-scan-shift x4-sims x4-launch-check; do \
 	  $(MAKE) $$check || { echo "derivative sign-off: $$check failed"; failed=$$((failed + 1)); }; \
 	done; \
 	python3 scripts/sensor_ir.py build/signoff/$(X4)/ir || failed=$$((failed + 1)); \

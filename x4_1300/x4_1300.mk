@@ -16,7 +16,7 @@ X13_PINS := x4_1300/pins.txt
 
 .PHONY: x4_1300-src x4_1300-root
 
-# Copy of the released design with the patches of release 1.1, of the derivative and of the speed grade
+# Copy of the released design with the patches of release 1.1, of the derivative and of the speed grade, and the mends
 x4_1300-src: $(X13_SRC)/design.json
 
 $(X13_BUILD)/stamps/src: $(ECO_RELEASED) $(X13_PATCHES) scripts/eco_copy.py FORCE
@@ -88,6 +88,11 @@ x4_1300-released-check: $(X13_SRC)/design.json $(X13_ROOT)/flow/settings.tcl
 	if [ "$$expected" = "$$actual" ]; then echo "speed grade DEF: PASS: sha256 $$actual as at release 1.3"; \
 	else echo "speed grade DEF: FAIL: sha256 $$actual, release 1.3 has $$expected"; exit 1; fi
 
+# Held words of the ring node's handshakes, loaded on their own domain's state alone
+.PHONY: x4_1300-launch-check
+x4_1300-launch-check: $(X13_SRC)/design.json
+	python3 scripts/check_launch.py $<
+
 # Whole sign-off of the speed grade from a fresh build, its hand-off views, then the project's own checks on it.
 # The drop-in check needs the derivative's views. Every check runs, and any failure fails the target.
 .PHONY: x4_1300-signoff
@@ -104,7 +109,7 @@ x4_1300-signoff:
 	signoff run -j $(X13_THREADS) signoff/$(X13).toml $(SIGNOFF_ARGS) 2>&1 | tee $(X13_BUILD)/logs/signoff.log \
 	  || failed=$$((failed + 1)); \
 	for check in x4_1300-sensor-timing x4_1300-worst-paths x4_1300-clock-insertion x4_1300-crossbar-timing \
-	  x4_1300-check x4_1300-routed-check x4_1300-scan-shift x4_1300-sims; do \
+	  x4_1300-check x4_1300-routed-check x4_1300-scan-shift x4_1300-sims x4_1300-launch-check; do \
 	  $(MAKE) $$check || { echo "speed grade sign-off: $$check failed"; failed=$$((failed + 1)); }; \
 	done; \
 	python3 scripts/sensor_ir.py build/signoff/$(X13)/ir || failed=$$((failed + 1)); \

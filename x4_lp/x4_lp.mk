@@ -5,10 +5,8 @@
 XLP := csi_engine_x4_lp
 XLP_BUILD := build/$(XLP)
 XLP_SRC := $(XLP_BUILD)/src
-# Mends of the scheduler, the engines and the ring node's handshakes, and their bench, carried by the revision
-# and every level built on it
-FIX_PATCHES := $(sort $(wildcard fixes/patches/*.patch))
-XLP_PATCHES := $(X4_PATCHES) $(sort $(wildcard x4_lp/patches/*.patch)) $(FIX_PATCHES)
+# Patches of releases 1.1 and 1.2, the revision's, then the mends
+XLP_PATCHES := $(X4_RELEASED_PATCHES) $(sort $(wildcard x4_lp/patches/*.patch)) $(FIX_PATCHES)
 XLP_SETTINGS := x4_lp/flow/settings.tcl
 # Closure settings of the revision alone, which the levels built on it do not read
 XLP_CLOSURE := x4_lp/flow/closure.tcl
