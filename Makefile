@@ -71,7 +71,9 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 SDC := constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
 # Data files that a derivative's scripts read, such as a pin table
 FLOW_VARIANT_DATA :=
-FLOW_SETTINGS := flow/settings.tcl $(FLOW_VARIANT) $(FLOW_VARIANT_SCRIPTS) $(FLOW_VARIANT_DATA)
+# Closure settings of the block alone, which its ECO reads too. A derivative reads its own after its settings.
+export FLOW_CLOSURE := $(if $(filter csi_engine,$(LEVEL)),flow/closure.tcl)
+FLOW_SETTINGS := flow/settings.tcl $(FLOW_VARIANT) $(FLOW_VARIANT_SCRIPTS) $(FLOW_VARIANT_DATA) $(FLOW_CLOSURE)
 TIMED_STAGE := $(SDC) $(FLOW_SETTINGS) $(LAYOUT_HOOKS) flow/scenes.tcl flow/wire_rc.tcl
 
 .PHONY: all synth floorplan scan place cts grt droute final gds route picture clock-check views views-check equiv scan-shift sensor-timing power-sources worst-paths test early check \
@@ -105,7 +107,8 @@ $(NETLIST): $(BUILD)/stamps/synth
 # Floorplan: outline, macros, taps, pins and power grid
 floorplan: $(BUILD)/1_floorplan.odb
 
-$(BUILD)/stamps/floorplan: $(NETLIST) $(SDC) $(FLOW_SETTINGS) flow/wire_rc.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl $(MACRO_LEFS) FORCE
+$(BUILD)/stamps/floorplan: $(NETLIST) $(SDC) $(FLOW_SETTINGS) flow/wire_rc.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins.txt \
+  flow/power.tcl $(MACRO_LEFS) FORCE
 	$(call stamp,$(DIE_SIZE))
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/stamps/floorplan

@@ -152,10 +152,10 @@ $(ECO_BUILD)/equiv/6_final.pass: $(ECO_BUILD)/stamps/equiv
 	$(CHECK_EQUIVALENCE) --design $(ECO_SRC)/design.json --netlist $(ECO_BUILD)/6_final.v --through $(ECO_NETLIST) \
 	  --work $(ECO_BUILD)/equiv/6_final $(EQUIVALENCE_ARGS) --record $@ 2>&1 | tee $(ECO_BUILD)/logs/equiv.log
 
-# The released routed DEF keeps the hash recorded at release 1.0
+# The block's routed DEF keeps the hash recorded at release 1.6
 .PHONY: released-check
 RELEASED_DEF_HASH ?= eco/released_def.sha256
 released-check: $(BUILD)/6_final.odb
 	@expected=$$(cat $(RELEASED_DEF_HASH)); actual=$$(sha256sum < $(BUILD)/6_final.def | cut -d' ' -f1); \
-	if [ "$$expected" = "$$actual" ]; then echo "released DEF: PASS: sha256 $$actual as at release 1.0"; \
-	else echo "released DEF: FAIL: sha256 $$actual, release 1.0 has $$expected"; exit 1; fi
+	if [ "$$expected" = "$$actual" ]; then echo "released DEF: PASS: sha256 $$actual as at release 1.6"; \
+	else echo "released DEF: FAIL: sha256 $$actual, release 1.6 has $$expected"; exit 1; fi

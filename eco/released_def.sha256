@@ -1,1 +1,1 @@
-592ff5fb072c3f5e395d59f1cf7d5721a2ec83079fc3041f2e366c6e8c64d473
+ba3b7775d73bb46a67f8226017de27dce20cbce66335704ea0b1f4071b290843

@@ -79,14 +79,14 @@ x4_1300-abstract-check:
 	python3 scripts/check_abstract.py --reference $(X4_BUILD)/views/$(X4).lef --candidate $(X13_BUILD)/views/$(X4).lef \
 	  --reference-def $(X4_BUILD)/6_final.def --candidate-def $(X13_BUILD)/6_final.def
 
-# Routed DEF of release 1.3, which a rebuild must give again
+# Routed DEF of release 1.6, which a rebuild must give again
 .PHONY: x4_1300-released-check
 X13_RELEASED_DEF_HASH := x4_1300/released_def.sha256
 x4_1300-released-check: $(X13_SRC)/design.json $(X13_ROOT)/flow/settings.tcl
 	+$(X13_MAKE) $(X13_BUILD)/6_final.odb
 	@expected=$$(cat $(X13_RELEASED_DEF_HASH)); actual=$$(sha256sum < $(X13_BUILD)/6_final.def | cut -d' ' -f1); \
-	if [ "$$expected" = "$$actual" ]; then echo "speed grade DEF: PASS: sha256 $$actual as at release 1.3"; \
-	else echo "speed grade DEF: FAIL: sha256 $$actual, release 1.3 has $$expected"; exit 1; fi
+	if [ "$$expected" = "$$actual" ]; then echo "speed grade DEF: PASS: sha256 $$actual as at release 1.6"; \
+	else echo "speed grade DEF: FAIL: sha256 $$actual, release 1.6 has $$expected"; exit 1; fi
 
 # Held words of the ring node's handshakes, loaded on their own domain's state alone
 .PHONY: x4_1300-launch-check
