@@ -20,32 +20,45 @@ export FLOW_HOME THREADS
 # Sources, in the order of the design description. A derivative names its own description and top on make's
 # command line, with the file of layout settings that are read after the block's (FLOW_VARIANT) and the folder that
 # it lays out from (LAYOUT_ROOT), whose flow/ holds its settings and macro placement beside the block's scripts.
-FLOW_VARIANT :=
-LAYOUT_ROOT :=
-export FLOW_VARIANT
-ifneq ($(LAYOUT_ROOT),)
-LAYOUT := env --chdir=$(LAYOUT_ROOT) $(LAYOUT)
-endif
-IN_LAYOUT_ROOT := $(if $(LAYOUT_ROOT),cd $(LAYOUT_ROOT) &&)
+# TOOL_LAYOUT runs the layout tool where it is called, for the ECO's hand-off workspace.
+TOOL_LAYOUT := $(LAYOUT)
 
 # Mends of the scheduler, the engines and the ring node's handshakes, which every level carries, each with the
 # bench cases of its engine count
 FIX_PATCHES := $(sort $(wildcard fixes/patches/*.patch))
 FIX_RTL_PATCH := fixes/patches/10-rtl.patch
 
-# The block is built from a mended copy of the released sources, made as the ECO's copies are. A derivative names
-# its own description on make's command line. The copy is made before any goal of the block is read, and only
-# then, since the derivatives' goals can run side by side.
+# The block is built from a mended copy of the released sources, made as the ECO's copies are, and laid out from a
+# folder of its own as a derivative is: its flow/ links the released scripts, with release 1.0's signal pins placed
+# from a table, and settings that read the released ones and then the block's closure settings. The copy and the
+# folder are made before any goal of the block is read, and only then, since the derivatives' goals can run side by
+# side.
 BASE_SRC := build/csi_engine/src
+BASE_ROOT := build/csi_engine/root
 BASE_PATCHES := $(FIX_RTL_PATCH) $(sort $(wildcard fixes/three_engine/*.patch))
+BASE_SCRIPTS := block/flow/pins.tcl
+BASE_CLOSURE := block/flow/closure.tcl
+BASE_PINS := block/pins.txt
 ifeq ($(origin DESIGN_JSON),undefined)
 DESIGN_JSON := $(BASE_SRC)/design.json
+LAYOUT_ROOT := $(BASE_ROOT)
+FLOW_VARIANT := $(BASE_CLOSURE)
+FLOW_VARIANT_SCRIPTS := $(BASE_SCRIPTS)
+FLOW_VARIANT_DATA := $(BASE_PINS)
 ifneq ($(filter-out x4-% x4_1300-% x4_lp-% x4_lp_spare-% eco2-% clean,$(or $(MAKECMDGOALS),all)),)
 include $(BASE_SRC)/sources.mk
 endif
 else
+LAYOUT_ROOT :=
+FLOW_VARIANT :=
+FLOW_VARIANT_DATA :=
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 endif
+export FLOW_VARIANT
+ifneq ($(LAYOUT_ROOT),)
+LAYOUT := env --chdir=$(LAYOUT_ROOT) $(LAYOUT)
+endif
+IN_LAYOUT_ROOT := $(if $(LAYOUT_ROOT),cd $(LAYOUT_ROOT) &&)
 
 # Kit cells of every threshold flavour at one corner
 kit_libs = $(foreach vt,LVT RVT SLVT,\
@@ -69,11 +82,8 @@ SENSOR_GDS := build/views/droop_sensor.gds
 PYTHON_EXE ?= /opt/eda/bin/python3
 
 SDC := constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
-# Data files that a derivative's scripts read, such as a pin table
-FLOW_VARIANT_DATA :=
-# Closure settings of the block alone, which its ECO reads too. A derivative reads its own after its settings.
-export FLOW_CLOSURE := $(if $(filter csi_engine,$(LEVEL)),flow/closure.tcl)
-FLOW_SETTINGS := flow/settings.tcl $(FLOW_VARIANT) $(FLOW_VARIANT_SCRIPTS) $(FLOW_VARIANT_DATA) $(FLOW_CLOSURE)
+# FLOW_VARIANT_DATA names data files that a level's scripts read, such as a pin table
+FLOW_SETTINGS := flow/settings.tcl $(FLOW_VARIANT) $(FLOW_VARIANT_SCRIPTS) $(FLOW_VARIANT_DATA)
 TIMED_STAGE := $(SDC) $(FLOW_SETTINGS) $(LAYOUT_HOOKS) flow/scenes.tcl flow/wire_rc.tcl
 
 .PHONY: all synth floorplan scan place cts grt droute final gds route picture clock-check views views-check equiv scan-shift sensor-timing power-sources worst-paths test early check \
@@ -107,8 +117,7 @@ $(NETLIST): $(BUILD)/stamps/synth
 # Floorplan: outline, macros, taps, pins and power grid
 floorplan: $(BUILD)/1_floorplan.odb
 
-$(BUILD)/stamps/floorplan: $(NETLIST) $(SDC) $(FLOW_SETTINGS) flow/wire_rc.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins.txt \
-  flow/power.tcl $(MACRO_LEFS) FORCE
+$(BUILD)/stamps/floorplan: $(NETLIST) $(SDC) $(FLOW_SETTINGS) flow/wire_rc.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl $(MACRO_LEFS) FORCE
 	$(call stamp,$(DIE_SIZE))
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/stamps/floorplan
@@ -188,7 +197,7 @@ clock_sessions = rm -f $@.new; \
 	for corner in $(CLOCK_CORNERS); do \
 	  libs=$$SLOW_LIBS; [ $$corner = FF ] && libs=$$FAST_LIBS; \
 	  CLOCK_CHECK_STAGE=$(1) CLOCK_CHECK_CORNER=$$corner CLOCK_CHECK_LIBS="$$libs" \
-	    CLOCK_CHECK_SPEF=$(if $(2),$(2)/$$corner.spef) $(LAYOUT) flow/clock_check.tcl > $@.$$corner.log 2>&1 \
+	    CLOCK_CHECK_SPEF=$(if $(2),$(2)/$$corner.spef) $(or $(3),$(LAYOUT)) flow/clock_check.tcl > $@.$$corner.log 2>&1 \
 	    || { grep -E '^clock report|Error' $@.$$corner.log; exit 1; }; \
 	  grep '^clock report' $@.$$corner.log >> $@.new; \
 	done; \
@@ -505,9 +514,10 @@ include x4_lp/x4_lp.mk
 include x4_lp_spare/x4_lp_spare.mk
 include eco/eco2/eco2.mk
 
-# Mended copy of the released block, and the list of its sources for the block's goals
+# Mended copy of the released block, the folder that it lays out from, and the list of its sources for the block's
+# goals
 .PHONY: src
-src: $(BASE_SRC)/design.json
+src: $(BASE_SRC)/design.json $(BASE_ROOT)/flow/settings.tcl
 
 build/csi_engine/stamps/src: $(ECO_RELEASED) $(BASE_PATCHES) scripts/eco_copy.py FORCE
 	$(call stamp,$(BASE_PATCHES))
@@ -515,6 +525,17 @@ build/csi_engine/stamps/src: $(ECO_RELEASED) $(BASE_PATCHES) scripts/eco_copy.py
 $(BASE_SRC)/design.json: build/csi_engine/stamps/src
 	python3 scripts/eco_copy.py --out $(BASE_SRC) $(BASE_PATCHES)
 
-$(BASE_SRC)/sources.mk: $(BASE_SRC)/design.json
+$(BASE_ROOT)/flow/settings.tcl: Makefile $(wildcard flow/*.tcl) $(BASE_SCRIPTS) $(BASE_CLOSURE)
+	rm -rf $(BASE_ROOT)
+	mkdir -p $(BASE_ROOT)/flow
+	for name in build constraints scripts tools views eco block; do ln -s $(CURDIR)/$$name $(BASE_ROOT)/$$name; done
+	for script in flow/*.tcl; do ln -s $(CURDIR)/$$script $(BASE_ROOT)/$$script; done
+	rm $(BASE_ROOT)/flow/settings.tcl
+	for script in $(BASE_SCRIPTS); do ln -sfn $(CURDIR)/$$script $(BASE_ROOT)/flow/$$(basename $$script); done
+	printf '%s\n' '# Generated by the Makefile: the released layout settings, then the block'"'"'s closure settings' \
+	  'source $(CURDIR)/flow/settings.tcl' 'source $(CURDIR)/$(BASE_CLOSURE)' > $@.new
+	mv $@.new $@
+
+$(BASE_SRC)/sources.mk: $(BASE_SRC)/design.json $(BASE_ROOT)/flow/settings.tcl
 	python3 -c 'import json, sys; print("RTL :=", " ".join(json.load(open(sys.argv[1]))["files"]))' $< > $@.new
 	mv $@.new $@

@@ -49,7 +49,7 @@ eco-workspace: $(ECO_OUTPUT)/6_final.odb
 	  ln -sfn $$(realpath --relative-to=$(HANDOFF_WORKSPACE) $$name) $(HANDOFF_WORKSPACE)/$$name; \
 	done
 	@ln -sfn ../.. $(HANDOFF_WORKSPACE)/build/$(TOP)
-	cd $(HANDOFF_WORKSPACE) && WORKSPACE_BLOCK=$$(realpath ..) $(LAYOUT) $(HANDOFF_FLOW)/workspace_check.tcl
+	cd $(HANDOFF_WORKSPACE) && WORKSPACE_BLOCK=$$(realpath ..) $(TOOL_LAYOUT) $(HANDOFF_FLOW)/workspace_check.tcl
 
 # Hand-off views, as the release's, and a shift-mode Liberty of each corner. Each corner is written in a session of
 # its own, and its shift model times the SPEF that is handed off for it.
@@ -74,7 +74,7 @@ $(HANDOFF_STAMPS)/views: $(ECO_OUTPUT)/6_final.odb $(SDC) $(FLOW_SETTINGS) flow/
 
 $(HANDOFF_BLOCK_VIEWS) &: $(HANDOFF_STAMPS)/views | eco-workspace
 	@mkdir -p $(HANDOFF_LOGS)
-	cd $(HANDOFF_WORKSPACE) && $(LAYOUT) flow/views_abstract.tcl 2>&1 | tee $(HANDOFF_LOGS)/views_abstract.log
+	cd $(HANDOFF_WORKSPACE) && $(TOOL_LAYOUT) flow/views_abstract.tcl 2>&1 | tee $(HANDOFF_LOGS)/views_abstract.log
 
 $(HANDOFF_VIEW_STAMPS): $(HANDOFF_STAMPS)/views_%: $(ECO_OUTPUT)/6_final.odb $(SDC) $(FLOW_SETTINGS) \
   flow/views_timing.tcl $(MACRO_LEFS) $(SENSOR_LIBS) FORCE
@@ -82,7 +82,7 @@ $(HANDOFF_VIEW_STAMPS): $(HANDOFF_STAMPS)/views_%: $(ECO_OUTPUT)/6_final.odb $(S
 
 $(HANDOFF_VIEWS)/$(TOP)_%.lib $(HANDOFF_VIEWS)/$(TOP)_%.spef: $(HANDOFF_STAMPS)/views_% | eco-workspace
 	@mkdir -p $(HANDOFF_LOGS)
-	cd $(HANDOFF_WORKSPACE) && VIEWS_CORNER=$* VIEWS_LIBS="$(VIEW_LIBS_$*)" $(LAYOUT) flow/views_timing.tcl 2>&1 \
+	cd $(HANDOFF_WORKSPACE) && VIEWS_CORNER=$* VIEWS_LIBS="$(VIEW_LIBS_$*)" $(TOOL_LAYOUT) flow/views_timing.tcl 2>&1 \
 	  | tee $(HANDOFF_LOGS)/views_$*.log
 
 $(HANDOFF_SHIFT_STAMPS): $(HANDOFF_STAMPS)/views_shift_%: $(ECO_OUTPUT)/6_final.odb $(HANDOFF_VIEWS)/$(TOP)_%.spef \
@@ -92,7 +92,7 @@ $(HANDOFF_SHIFT_STAMPS): $(HANDOFF_STAMPS)/views_shift_%: $(ECO_OUTPUT)/6_final.
 $(HANDOFF_SHIFT_VIEWS): $(HANDOFF_VIEWS)/$(TOP)_shift_%.lib: $(HANDOFF_STAMPS)/views_shift_% | eco-workspace
 	@mkdir -p $(HANDOFF_LOGS)
 	cd $(HANDOFF_WORKSPACE) && VIEWS_CORNER=$* VIEWS_LIBS="$(VIEW_LIBS_$*)" \
-	  $(LAYOUT) $(HANDOFF_FLOW)/views_timing_shift.tcl 2>&1 | tee $(HANDOFF_LOGS)/views_shift_$*.log
+	  $(TOOL_LAYOUT) $(HANDOFF_FLOW)/views_timing_shift.tcl 2>&1 | tee $(HANDOFF_LOGS)/views_shift_$*.log
 
 $(HANDOFF_VIEWS)/droop_sensor.gds: $(HANDOFF_SENSOR_GDS)
 	@mkdir -p $(@D)
@@ -122,7 +122,7 @@ eco-views-check: eco-views | eco-workspace
 	mkdir -p $(HANDOFF_CHECK_DIR)
 	@cd $(HANDOFF_WORKSPACE); \
 	export VIEWS_DIR=$(abspath $(ECO_VIEWS_CHECKED)) VIEWS_CHECK_DIR=$(HANDOFF_CHECK_DIR); failed=0; \
-	$(LAYOUT) flow/views_check_abstract.tcl > $$VIEWS_CHECK_DIR/abstract.log 2>&1 || failed=$$((failed + 1)); \
+	$(TOOL_LAYOUT) flow/views_check_abstract.tcl > $$VIEWS_CHECK_DIR/abstract.log 2>&1 || failed=$$((failed + 1)); \
 	grep '^views check\|^Error' $$VIEWS_CHECK_DIR/abstract.log || true; \
 	for view in $(TOP) droop_sensor; do \
 	  $(PYTHON_EXE) scripts/check_views_gds.py --gds $$VIEWS_DIR/$$view.gds --pins $$VIEWS_CHECK_DIR/$$view.pins \
@@ -133,13 +133,13 @@ eco-views-check: eco-views | eco-workspace
 	  python3 scripts/check_views_ports.py --ports $$VIEWS_CHECK_DIR/droop_sensor.ports.json \
 	    --pins $$VIEWS_CHECK_DIR/droop_sensor.pins --module droop_sensor; } \
 	  || { cat $$VIEWS_CHECK_DIR/model.log; failed=$$((failed + 1)); }; \
-	$(LAYOUT) flow/views_check_netlist.tcl > $$VIEWS_CHECK_DIR/netlist.log 2>&1 || failed=$$((failed + 1)); \
+	$(TOOL_LAYOUT) flow/views_check_netlist.tcl > $$VIEWS_CHECK_DIR/netlist.log 2>&1 || failed=$$((failed + 1)); \
 	grep '^views check\|^Found\|^Error' $$VIEWS_CHECK_DIR/netlist.log || true; \
 	$(foreach corner,$(VIEW_CORNERS),VIEWS_CORNER=$(corner) VIEWS_LIBS="$(VIEW_LIBS_$(corner))" \
-	  $(LAYOUT) flow/views_check_timing.tcl > $$VIEWS_CHECK_DIR/timing_$(corner).log 2>&1 || failed=$$((failed + 1)); \
+	  $(TOOL_LAYOUT) flow/views_check_timing.tcl > $$VIEWS_CHECK_DIR/timing_$(corner).log 2>&1 || failed=$$((failed + 1)); \
 	  grep '^views check\|^Error' $$VIEWS_CHECK_DIR/timing_$(corner).log || true;) \
 	$(foreach corner,$(VIEW_CORNERS),VIEWS_CORNER=$(corner) VIEWS_LIBS="$(VIEW_LIBS_$(corner))" \
-	  $(LAYOUT) $(HANDOFF_FLOW)/views_check_shift.tcl > $$VIEWS_CHECK_DIR/shift_$(corner).log 2>&1 || failed=$$((failed + 1)); \
+	  $(TOOL_LAYOUT) $(HANDOFF_FLOW)/views_check_shift.tcl > $$VIEWS_CHECK_DIR/shift_$(corner).log 2>&1 || failed=$$((failed + 1)); \
 	  grep '^views check\|^Error' $$VIEWS_CHECK_DIR/shift_$(corner).log || true;) \
 	echo "views check: $$failed of $(HANDOFF_CHECK_STEPS) steps failed"; \
 	test $$failed -eq 0
@@ -160,7 +160,7 @@ $(HANDOFF_CLOCK_REPORT): $(ECO_OUTPUT)/6_final.odb $(ECO_SIGNOFF)/report.json fl
   scripts/clock_report.tcl | eco-workspace
 	$(call eco_signoff_guard,clock check)
 	@mkdir -p $(@D)
-	cd $(HANDOFF_WORKSPACE); $(call clock_sessions,6_final,$(abspath $(ECO_SIGNOFF))/parasitics)
+	cd $(HANDOFF_WORKSPACE); $(call clock_sessions,6_final,$(abspath $(ECO_SIGNOFF))/parasitics,$(TOOL_LAYOUT))
 
 # Droop sensor interface timing in both modes at the slow and fast corners, on the sign-off parasitics
 eco-sensor-timing: $(ECO_OUTPUT)/6_final.odb $(ECO_SIGNOFF)/report.json
@@ -171,7 +171,7 @@ eco-sensor-timing: $(ECO_OUTPUT)/6_final.odb $(ECO_SIGNOFF)/report.json
 	  SENSOR_MODE=$$mode SENSOR_CORNER=$$corner SENSOR_LIBS="$$libs" SENSOR_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
 	  SENSOR_SPEF=$(ECO_SIGNOFF)/parasitics/$$corner.spef SENSOR_DEF=$(ECO_OUTPUT)/6_final.def \
 	  SENSOR_REPORT=$(HANDOFF_REPORTS)/sensor_timing_$${mode}_$$corner.txt \
-	  $(LAYOUT) scripts/sensor_timing.tcl || exit 1; \
+	  $(TOOL_LAYOUT) scripts/sensor_timing.tcl || exit 1; \
 	done; done
 
 # Worst setup, hold and crossing paths of the sign-off run
@@ -180,7 +180,7 @@ eco-worst-paths: $(ECO_OUTPUT)/6_final.odb $(ECO_SIGNOFF)/report.json
 	@mkdir -p $(HANDOFF_REPORTS)
 	PATHS_MODE=func PATHS_CORNER=SS PATHS_LIBS="$(SLOW_LIBS)" PATHS_RUN=$(ECO_SIGNOFF) \
 	  PATHS_ODB=$(ECO_OUTPUT)/6_final.odb PATHS_REPORT=$(HANDOFF_REPORTS)/crossing_paths.txt \
-	  $(LAYOUT) scripts/worst_paths.tcl
+	  $(TOOL_LAYOUT) scripts/worst_paths.tcl
 	python3 scripts/worst_paths.py $(ECO_SIGNOFF) $(HANDOFF_REPORTS)/crossing_paths.txt \
 	  $(HANDOFF_REPORTS)/worst_paths.txt --label "of $(notdir $(ECO_SIGNOFF)) at commit $$(git rev-parse --short HEAD)"
 

@@ -1,47 +1,51 @@
 # Pin placement
 
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set width [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
+set middle [expr {$width / 2}]
 
-# Put every signal pin on release 1.0's layer and rectangle, so that the chip takes the block unchanged
-set table [open flow/pins.txt]
-set placed 0
-while {[gets $table line] >= 0} {
-  if {[string match "#*" $line]} {
-    if {[regexp {units (\d+) per um} $line -> units] && $units != $dbu} {
-      error "pins: the table has $units units per um and the database $dbu"
-    }
-    continue
-  }
-  lassign $line name layer_name x1 y1 x2 y2 status
-  set term [$block findBTerm $name]
-  set layer [$tech findLayer $layer_name]
-  if {$term eq "NULL" || $layer eq "NULL"} {
-    error "pins: no port $name or layer $layer_name"
-  }
-  if {[llength [$term getBPins]]} {
-    error "pins: $name is placed already"
-  }
-  set pin [odb::dbBPin_create $term]
-  odb::dbBox_create $pin $layer $x1 $y1 $x2 $y2
-  # The database calls DEF's FIXED status FIRM
-  $pin setPlacementStatus [string map {FIXED FIRM} $status]
-  incr placed
+# Port names matching a pattern, buses in bit order
+proc port_names {pattern} {
+  set names [lmap port [get_ports $pattern] { get_full_name $port }]
+  lsort -command {apply {{a b} {
+    regexp {^(.*?)(?:\[(\d+)\])?$} $a -> base_a bit_a
+    regexp {^(.*?)(?:\[(\d+)\])?$} $b -> base_b bit_b
+    if {$base_a ne $base_b} { return [string compare $base_a $base_b] }
+    expr {($bit_a eq "" ? 0 : $bit_a) - ($bit_b eq "" ? 0 : $bit_b)}
+  }}} $names
 }
-close $table
 
-# Fail on a port that the table leaves out
-foreach term [$block getBTerms] {
-  if {[$term getSigType] in {POWER GROUND}} continue
-  if {![llength [$term getBPins]]} {
-    error "pins: no place for [$term getName] in flow/pins.txt"
-  }
+# Keep each interface together, in bit order, inside a span of one edge
+proc pin_span {edge from to patterns} {
+  set names [concat {*}[lmap pattern $patterns { port_names $pattern }]]
+  set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $edge $from $to]
+  set_io_pin_constraint -pin_names $names -group -order
 }
-puts "pins: $placed pins placed as in release 1.0"
+
+# Core clock at the centre of the north edge, reset beside it
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list $middle $height] -force_to_die_boundary
+pin_span top [expr {$middle - 6}] [expr {$middle - 1}] rst_n
+
+# Descriptors and the slot timer, north-west of the clock
+pin_span top [expr {$middle - 60}] [expr {$middle - 30}] {desc_valid desc_data[*] desc_ready}
+pin_span top [expr {$middle - 26}] [expr {$middle - 8}] {slot_strobe slot_symbol[*]}
+
+# Report stream, north-east of the clock
+pin_span top [expr {$middle + 8}] [expr {$middle + 40}] {rpt_valid rpt_data[*] rpt_ready}
+
+# Channel estimator, west at mid-height, over the west bank columns on M6
+pin_span left [expr {$height / 2 - 30}] [expr {$height / 2 + 30}] {ce_valid ce_tag[*] ce_data[*] ce_ready}
+
+# Configuration ring, south under the ring node
+pin_span bottom [expr {$middle - 20}] [expr {$middle + 20}] {clk_ring rst_ring_n ring_in_valid ring_in[*] ring_out_valid ring_out[*]}
+
+# Scan, east
+pin_span right [expr {$height / 2 - 20}] [expr {$height / 2 + 20}] {scan_mode scan_en scan_in[*] scan_out[*]}
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # Write the pin order for integration, edge by edge and counterclockwise from the south-west corner
 set pins {}

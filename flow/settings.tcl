@@ -90,8 +90,3 @@ set signal_layers M2-M7
 set routing_adjustment 0.25
 set route_iterations 64
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-
-# Closure settings of the block alone, which the levels built on it do not read
-if {[info exists ::env(FLOW_CLOSURE)] && $::env(FLOW_CLOSURE) ne ""} {
-  source $::env(FLOW_CLOSURE)
-}

@@ -210,6 +210,23 @@ proc shift_source {net} {
   return $net
 }
 
+# Mark the links that a new flop may cut, whose second flop shifts from the first through buffers alone. A link
+# through an inverter pair of the released repair is left whole.
+set clean_links [dict create]
+dict for {chain entries} $chains {
+  set count [llength $entries]
+  for {set index 0} {$index < $count - 1} {incr index} {
+    lassign [lindex $entries $index] first first_clock first_kind
+    lassign [lindex $entries [expr {$index + 1}]] second second_clock second_kind
+    if {$first_kind ne "flop" || $second_kind ne "flop"} continue
+    set first_output [[$block findInst $first] findITerm QN]
+    set second_input [[$block findInst $second] findITerm SI]
+    if {[shift_source [$second_input getNet]] eq [$first_output getNet]} {
+      dict set clean_links "$first $second" 1
+    }
+  }
+}
+
 foreach item $new_flops {
   lassign $item name clock
   set point [flop_point $name]
@@ -221,6 +238,7 @@ foreach item $new_flops {
       lassign [lindex $entries $index] first first_clock first_kind
       lassign [lindex $entries [expr {$index + 1}]] second second_clock second_kind
       if {$first_kind ne "flop" || $second_kind ne "flop" || $first_clock ne $clock || $second_clock ne $clock} continue
+      if {![dict exists $clean_links "$first $second"]} continue
       if {[dict exists $chain_loads $chain] && [dict get $chain_loads $chain] >= $eco_chain_new_flops} continue
       set first_point [flop_point $first]
       set second_point [flop_point $second]
