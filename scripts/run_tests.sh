@@ -49,7 +49,7 @@ x4_steps() {
   step "derivative: clock tree" make x4-cts x4-clock-check
   step "derivative: routing" make x4-route
   step "derivative: routed floorplan check" make x4-routed-check
-  step "derivative: routed DEF keeps its release 1.2 hash" make x4-released-check
+  step "derivative: routed DEF keeps its release 1.6 hash" make x4-released-check
   step "derivative: layout check" python3 scripts/check_layout.py $x4/reports/6_final_checks.txt \
     --pending signoff/pending --name csi_engine_x4
   step "derivative: IR feed points match the routed straps" bash -c "python3 scripts/power_sources.py \
@@ -76,7 +76,7 @@ x13_steps() {
   step "speed grade: floorplan check" make x4_1300-check
   step "speed grade: routing" make x4_1300-route
   step "speed grade: routed floorplan check" make x4_1300-routed-check
-  step "speed grade: routed DEF keeps its release 1.3 hash" make x4_1300-released-check
+  step "speed grade: routed DEF keeps its release 1.6 hash" make x4_1300-released-check
   step "speed grade: layout check" python3 scripts/check_layout.py $x13/reports/6_final_checks.txt \
     --pending signoff/pending --name csi_engine_x4_1300
   step "speed grade: IR feed points match the routed straps" bash -c "python3 scripts/power_sources.py \
