@@ -499,10 +499,11 @@ Four-engine derivative
 ======================
 
 ``csi_engine_x4`` (release 1.2) has four matrix engines and 32 SRAMs. You integrate it
-as the block above, with the differences below. Its figures come from run X5, the
-derivative's sign-off on the routed DEF that release 1.2 holds (sha256 db84a718), with
-the clock figures from ``make x4-clock-insertion`` on that run's parasitics
-(``runs/clock_report_x4.txt``).
+as the block above, with the differences below. Release 1.6 lays it out again with the mends
+of its RTL (design review, Mends of release 1.6), with release 1.2's pins. Its figures come
+from run M6, the derivative's sign-off on the routed DEF that release 1.6 holds (sha256
+e2ef58e3), with the clock figures from ``make x4-clock-insertion`` on that run's parasitics
+(``runs/clock_report_x4_r16.txt``).
 
 The outline is 244.512 x 203.040 um (49,646 um2), 9.072 um wider and 6.48 um taller than
 the block's. Every pin is on the same edge and layer as in the block and in the same
@@ -541,7 +542,7 @@ The clock tree has the block's structure, with its branches balanced on the wire
 of the layers that the upper tree is routed on. Balance your interface registers to
 these insertion figures over the flops:
 
-.. list-table:: Insertion in ps, over every flop, SRAM and the sensor pin (X5)
+.. list-table:: Insertion in ps, over every flop, SRAM and the sensor pin (M6)
    :header-rows: 1
 
    * - Clock
@@ -551,27 +552,28 @@ these insertion figures over the flops:
      - Max
    * - ``clk``
      - SS
-     - 230.0
-     - 238.6
-     - 259.8
+     - 229.4
+     - 238.3
+     - 252.4
    * - ``clk``
      - FF
-     - 144.7
-     - 157.1
-     - 177.3
+     - 148.7
+     - 159.2
+     - 173.2
    * - ``clk_ring``
      - SS
-     - 235.9
-     - 241.2
-     - 242.2
+     - 235.6
+     - 241.1
+     - 241.9
    * - ``clk_ring``
      - FF
-     - 154.6
-     - 158.0
-     - 161.0
+     - 158.8
+     - 161.6
+     - 163.0
 
-With the late derate the largest ``clk`` insertion is 278.7 ps at SS and the skew
-29.7 ps. The latest sink is a sum SRAM and the earliest a flop of the reduction. The
+With the late derate the largest ``clk`` insertion is 271.1 ps at SS and the skew
+24.4 ps. The latest sink is a sum SRAM and the earliest a flop of an engine. The mean ``clk``
+insertion is 0.3 ps earlier at SS and 2.1 ps later at FF than release 1.2's. The
 ring tree is built to the core tree's insertion, as in the block. The SDC and its
 budgets' reference pins are the block's, and the Liberty views carry the insertion in
 their clock-tree arcs.
@@ -583,7 +585,7 @@ strap pairs start 5.7 um from the core edge instead of 0.3 um, so that no pair r
 beside the clock trunk on this outline's centre line. The IR figures assume the block's
 bump pattern, which on this outline gives five rows of 11 bumps again, 30 on ``VDD``
 and 25 on ``VSS``, fed at 75 and 60 points (``signoff/csi_engine_x4_power.toml``). With
-157.8 mW the drop is 1.76% on ``VDD`` at the report-state SRAM and 1.53% on ``VSS`` at
+158.3 mW the drop is 1.77% on ``VDD`` at the report-state SRAM and 1.54% on ``VSS`` at
 a report buffer. The job and report-state SRAMs stand on the last bump row, where a
 ``VSS`` bump meets a ``VDD`` bump, because at the north edge, 19 um beyond that row,
 the job SRAM dropped 2.11%.
@@ -591,12 +593,12 @@ the job SRAM dropped 2.11%.
 The sensor and its views are unchanged. Its site is at 45% of the width and 55% of the
 height, 110.0 um and 111.7 um from the south-west corner, with the same 4 um keep-out
 and blockages. Its supply pins drop 0.71% and 0.81%, and its interface's worst hold
-margin is 16.4 ps at FF (``runs/sensor_timing_x4.txt``).
+margin is 15.8 ps at FF (``runs/sensor_timing_x4_r16.txt``).
 
 ``make x4-views`` writes the same views as release 1.1 into
 ``build/csi_engine_x4/views``, named ``csi_engine_x4``, with a Liberty of each mode at
 each corner, and ``make x4-views-check`` reads them back in eleven steps. The scan
-chains are 16 of 1,214 and 1,215 flops, in ``build/csi_engine_x4/scan_chains.txt``.
+chains are 16 of 1,219 and 1,220 flops, in ``build/csi_engine_x4/scan_chains.txt``.
 
 After a power-up the ready outputs rise later than in the block, because the
 derivative's core copies open the ports only on a configuration transfer that left the
@@ -608,9 +610,10 @@ Speed grade at 1.3 GHz
 
 ``csi_engine_x4_1300`` (release 1.3) is ``csi_engine_x4`` with its core clock at 1.3 GHz
 (769 ps in func). You take it in place of the four-engine derivative without changing the
-chip's floorplan, routing or bumps. Its figures come from run G2, on the routed DEF that
-release 1.3 holds (sha256 fa6dbddd), with the clock figures from ``make
-x4_1300-clock-insertion`` on that run's parasitics (``runs/clock_report_x4_1300.txt``).
+chip's floorplan, routing or bumps. Release 1.6 lays it out again with the mends of its RTL
+(design review, Mends of release 1.6). Its figures come from run M5, on the routed DEF that
+release 1.6 holds (sha256 671b51d8), with the clock figures from ``make
+x4_1300-clock-insertion`` on that run's parasitics (``runs/clock_report_x4_1300_r16.txt``).
 
 These stay as in release 1.2:
 
@@ -649,7 +652,7 @@ Each neighbour keeps its share of the cycle, rounded up so that the block takes 
 rounding. The ring budgets of 1.6 ns and all shift budgets are release 1.2's. Balance your
 interface registers to these insertion figures over every flop, SRAM and the sensor pin:
 
-.. list-table:: Insertion in ps, over every flop, SRAM and the sensor pin (G2)
+.. list-table:: Insertion in ps, over every flop, SRAM and the sensor pin (M5)
    :header-rows: 1
 
    * - Clock
@@ -659,36 +662,36 @@ interface registers to these insertion figures over every flop, SRAM and the sen
      - Max
    * - ``clk``
      - SS
-     - 235.0
-     - 245.1
-     - 268.6
+     - 250.5
+     - 258.0
+     - 272.6
    * - ``clk``
      - FF
-     - 148.7
-     - 160.9
-     - 180.9
+     - 157.3
+     - 169.3
+     - 186.2
    * - ``clk_ring``
      - SS
-     - 245.0
-     - 248.4
-     - 249.4
+     - 258.4
+     - 262.0
+     - 264.4
    * - ``clk_ring``
      - FF
-     - 165.1
-     - 167.6
-     - 169.9
+     - 171.2
+     - 174.9
+     - 178.7
 
-With the late derate the largest ``clk`` insertion is 288.4 ps at SS and the skew 33.2 ps.
-The mean ``clk`` insertion is 6.5 ps later at SS and 3.8 ps later at FF than release 1.2's,
-so a chip that balanced its interface registers to release 1.2 keeps them within the
-block's skew.
+With the late derate the largest ``clk`` insertion is 292.7 ps at SS and the skew 22.0 ps.
+The mean ``clk`` insertion is 12.9 ps later at SS and 8.4 ps later at FF than release 1.3's,
+and 19.7 ps and 10.1 ps later than the derivative's (M6), so balance your interface registers
+to the grade that you place.
 
-The block draws 171.4 mW in func at TT against release 1.2's 157.8 mW, because dynamic power
+The block draws 171.2 mW in func at TT against the derivative's 158.3 mW, because dynamic power
 follows the clock. Inside the block the M5 straps are doubled over the scheduler's and the
 formatter's columns and the M6 straps over the north rows, so the drop is 1.39% on ``VDD``
-and 1.31% on ``VSS`` with the same bumps (``signoff/csi_engine_x4_1300_power.toml`` holds
-the same feed points as release 1.2's). The sensor's supply pins drop 0.72% and 0.82%, and
-its interface's worst hold margin is 18.4 ps at FF (``runs/sensor_timing_x4_1300.txt``).
+and 1.26% on ``VSS`` with the same bumps (``signoff/csi_engine_x4_1300_power.toml`` holds
+the same feed points as release 1.2's). The sensor's supply pins drop 0.73% and 0.83%, and
+its interface's worst hold margin is 20.0 ps at FF (``runs/sensor_timing_x4_1300_r16.txt``).
 The LEF's obstructions differ from release 1.2's over the denser straps.
 
 ``make x4_1300-handoff`` writes the views into ``build/csi_engine_x4_1300/views`` under
@@ -697,8 +700,8 @@ the cell's name, reads them back in eleven steps, and copies them into
 (``csi_engine_x4_1300.lef``, ``csi_engine_x4_1300_slow.lib``,
 ``csi_engine_x4_1300_shift_fast.lib`` and so on), so that both grades' views can stand in
 one folder. ``make x4_1300-abstract-check`` compares the LEF's outline and every pin shape,
-and the routed M9 straps, with release 1.2's. The scan chains are 16 of 1,214 and 1,215
-flops, in ``build/csi_engine_x4_1300/scan_chains.txt``.
+and the routed M9 straps, with the derivative's, which are release 1.2's. The scan chains are
+16 of 1,219 and 1,220 flops, in ``build/csi_engine_x4_1300/scan_chains.txt``.
 
 Low-power revision
 ==================

@@ -2,9 +2,9 @@
 Runs of the mends
 ==================
 
-Release 1.6 mends four faults of the RTL (review rows Z1 to Z4) in the low-power revision
-``csi_engine_x4_lp``, its spare-cell base ``csi_engine_x4_lp_spare`` and ECO 2
-``csi_engine_x4_lp_eco2``. The mends are patches applied after each level's own
+Release 1.6 mends four faults of the RTL (review rows Z1 to Z4) in every level. Runs F0 to F7
+mend the low-power revision ``csi_engine_x4_lp``, its spare-cell base ``csi_engine_x4_lp_spare``
+and ECO 2 ``csi_engine_x4_lp_eco2``, and runs M0 to M8 the four earlier levels. The mends are patches applied after each level's own
 (``fixes/patches/10-rtl.patch`` and ``30-bench.patch``), so each level was laid out once more
 from its patched copy: the revision and the base by new runs, ECO 2 by its ECO stage on the new
 base. Figures are the sign-off command's unless a project script is named, at SS in func for
@@ -226,3 +226,172 @@ and hold the main figures within 2% of ``runs/signoff.csv``, on the build of its
   items, record 17 of 17.
 
 Not run: further DRC draws, and the release run of all seven levels from a clean clone.
+
+M0: the four earlier levels before the mend
+===========================================
+
+``csi_engine``, ``csi_engine_eco1``, ``csi_engine_x4`` and ``csi_engine_x4_1300`` carry the same
+RTL patch after their own, and the mends' bench cases for their engine count
+(``fixes/three_engine``, ``fixes/three_engine_eco1`` and ``fixes/patches/30-bench.patch``). The
+sign-off command's bench check ran on a copy of each level with its bench patch and without the
+RTL patch, and the launch check on the same copies (``runs/bench_mends_before.txt``). On every
+level the three chained runs fail, the nine others pass, and the launch check finds three loads
+of the held words that a reset synchronizer's output reaches::
+
+    csi_engine: FAIL  bench        13 of 16 items passed, 53 s
+      fail run/test=snapshot,next=slot_reuse: ... the first at cycle 12786: report mismatch, got
+        report 2 omitted 1 reason 0 ..., expected report 2 omitted 0 reason 0 rank 1 pmi 1 cqi 15
+      fail run/test=rank2,next=drain_alarm: ... missing report 1 omitted 0 reason 0 rank 1 pmi 1
+      fail run/test=reset_core,next=short_resets: %Error: mx_engine.sv:577: Assertion failed in
+        csi_engine_tb.dut.g_engine[0].u_mx_engine.read_latency
+    csi_engine_x4: the same three runs fail as on the unmended revision (F0)
+
+With the RTL patch every level's twelve runs pass and its launch check passes (the sign-offs
+below).
+
+M1 to M3: laying the block and the derivative out again
+=======================================================
+
+M1 laid out the mended block, derivative and speed grade with the flows unchanged. The
+speed grade closed as before (+10.8 ps of setup in the layout's timing, on ``rpt_ready`` into the
+formatter, 0 markers), since it takes release 1.2's pins from a table. The other two did not:
+
+* The floorplan's pin placer sets each pin inside its interface's span from the netlist, so the
+  mended netlists moved 270 of the block's 271 signal pins and 82 of the derivative's (review
+  row Z10).
+* The worst setup paths were idle scan inputs into the ring registers, which carry the
+  core-to-ring hold buffers: +7.8 ps on ``scan_in[10]`` into ``status_copy[105]`` (block) and
+  +1.2 ps on ``scan_in[6]`` into ``config_hold[109]`` (derivative). F1 showed the sign-off timer
+  reading such a path 7.7 ps worse than the layout (Z11).
+* Two end-of-line markers on M2 at a flop pin of the derivative's engine 3
+  (``product_ii[0][1]``) outlasted the reroute of their net (Z12).
+
+M2 kept 10 ps of setup in hand in both levels' repairs and moved the marked cell one site into
+free room before routing its nets again: the markers went, the block read +24.7 ps and the
+derivative +4.8 ps, and the sign-off command's slack check alone on the derivative's layout
+(``--only slack``) read +10.8 ps of setup and +11.8 ps of hold. The pins were still moved.
+
+M3 placed the block's pins from a table of release 1.0's floorplan (``block/pins.txt``, from
+commit b6d93a3's build) and the derivative's from release 1.2's. Both pin tables of the routed
+DEFs equal the released ones, and the derivative had no marker, so the cell move was not kept.
+The layouts read +3.6 ps (block, ``scan_in[6]`` into ``config_hold[12]``) and +6.0 ps
+(derivative, ``scan_in[2]`` into ``status_copy[78]``); the slack check alone on the block read
++9.3 ps of setup and +12.2 ps of hold. ECO 1's stage on the mended block then stopped where a new
+flop was to cut a scan link that passes an inverter pair of the block's repair, and now cuts
+only links whose second flop shifts through buffers alone (Z14). Its layout reads +1.0 ps, on
+``scan_in[6]`` into ``config_hold[12]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Layout's timing and checks
+     - M1
+     - M2
+     - M3
+   * - Block: setup; markers; pins as release 1.0's
+     - +7.8 ps; 0; 1 of 271
+     - +24.7 ps; 0; 1 of 271
+     - +3.6 ps; 0; 271 of 271
+   * - Derivative: setup; markers; pins as release 1.2's
+     - +1.2 ps; 2; 189 of 271
+     - +4.8 ps; 0 after one move; 189 of 271
+     - +6.0 ps; 0; 271 of 271
+
+M4: the derivative's first sign-off
+===================================
+
+M4 was ``make x4-signoff`` at commit c9e27c8. With ``SIGNOFF_ARGS="--release --record"`` the
+sign-off command refused the run (``SIGNOFF ERROR: CI and releases compare figures with the
+record; write it in a run of your own``), so the whole sign-off ran again without arguments on
+the same fresh build, followed by the target's project checks. It failed on one check::
+
+    FAIL  lock         2 of 3 items passed, 0 s
+          fail files: 3 of 121 locked files are missing or changed: flow/detail_route.tcl,
+          flow/pins.tcl, flow/settings.tcl
+    SIGNOFF FAIL csi_engine_x4 (not signed off): 28 passed; failed: lock
+
+The first changes for Z10 to Z12 had been made in the block's released layout scripts, which
+the lock holds (Z13). They are back as released, and the block lays out from a folder of its own
+(``build/csi_engine/root``) whose ``flow/`` links the released scripts with the block's pin
+script and closure settings. The block's routed DEF is the same after the move (ba3b7775), and
+so are the derivative's (e2ef58e3) and the speed grade's (671b51d8), each rebuilt with the
+released scripts. Every other check of M4 passed, record 16 of 16 against release 1.2's figures.
+
+
+M5: the speed grade
+===================
+
+M5 is the speed grade's sign-off target run step by step on its build of ``make x4_1300-route``
+at commit df286ae, with ``SIGNOFF_ARGS=--release`` (``runs/signoff_x4_1300_r16.txt``):
+``SIGNOFF PASS csi_engine_x4_1300: 29 passed``, record 16 of 16, and every project check passed
+(``speed grade sign-off: 0 check(s) failed``): the DEF's hash (671b51d8), the feed points, the
+hand-off views and their read-back, the abstract against the mended derivative's, equivalence,
+the sensor timing and IR (``runs/sensor_timing_x4_1300_r16.txt``), worst paths, the clock report
+(``runs/clock_report_x4_1300_r16.txt``), crossbar timing, the floorplan checks, the scan shift,
+the simulations and the launch check. Its routed picture is ``runs/route_x4_1300_r16.png``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - G2 (release 1.3)
+     - M5 (mended)
+   * - Setup at 769 ps, func SS; hold at FF
+     - +14.3 ps; +11.9 ps
+     - +25.1 ps; +11.7 ps
+   * - Cells: synthesized; routed
+     - 85,254; 97,387
+     - 85,737; 98,406
+   * - Power on the workload; IR drop
+     - 171.4 mW; VDD 1.39%, VSS 1.31%
+     - 171.2 mW; VDD 1.39%, VSS 1.26%
+   * - ``clk`` at SS: insertion min, mean, max; late max and skew
+     - 235.0, 245.1, 268.6; 288.4 and 33.2 ps
+     - 250.5, 258.0, 272.6; 292.7 and 22.0 ps
+   * - Sensor pins' drop; interface's worst hold at FF
+     - 0.72% and 0.82%; 18.4 ps
+     - 0.73% and 0.83%; 20.0 ps
+   * - Scan chains
+     - 16 of 1,214 and 1,215 flops
+     - 16 of 1,219 and 1,220 flops
+
+M6: the derivative
+==================
+
+M6 is the derivative's whole sign-off again, with ``SIGNOFF_ARGS=--release``, on the build of
+M4 at commit 01b5ae8, after the block's released scripts were restored; the build was laid out
+again with them and gave the same routed DEF (e2ef58e3). ``SIGNOFF PASS csi_engine_x4: 29
+passed``, record 16 of 16, and every project check of its target passed (``derivative sign-off:
+0 check(s) failed``): the DEF's hash, the feed points, the hand-off views and their read-back,
+equivalence, the sensor timing and IR (``runs/sensor_timing_x4_r16.txt``), worst paths, the
+clock report (``runs/clock_report_x4_r16.txt``), crossbar timing, the floorplan checks, the
+scan shift, the simulations and the launch check (``runs/signoff_x4_r16.txt``). Its routed
+picture is ``runs/route_x4_r16.png``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 (X5 and X6, DEF db84a718)
+     - M6 (mended)
+   * - Setup, func SS; hold at FF
+     - +6.4 ps; +12.3 ps
+     - +10.0 ps; +12.0 ps
+   * - Cells: synthesized; routed
+     - 85,112; 97,023
+     - 84,819; 96,480
+   * - Power on the workload; IR drop
+     - 157.8 mW; VDD 1.76%, VSS 1.53%
+     - 158.3 mW; VDD 1.77%, VSS 1.54%
+   * - ``clk`` at SS: insertion min, mean, max; late max and skew
+     - 230.0, 238.6, 259.8; 278.7 and 29.7 ps
+     - 229.4, 238.3, 252.4; 271.1 and 24.4 ps
+   * - Sensor pins' drop; interface's worst hold at FF
+     - 0.71% and 0.81%; 16.4 ps
+     - 0.71% and 0.81%; 15.8 ps
+   * - Scan chains
+     - 16 of 1,214 and 1,215 flops
+     - 16 of 1,219 and 1,220 flops

@@ -549,6 +549,127 @@ specification's clock uncertainty. Area is the standard-cell area of the placed 
      - 0
      - 99,084
      - 13,872
+   * - M1
+     - b385077
+     - mended block, flow unchanged, layout timing
+     - 3
+     - +7.8
+     - 0
+     - +9.9 ps
+     - none
+     - 0
+     - not counted
+     - not counted
+   * - M1
+     - b385077
+     - mended derivative, flow unchanged, layout timing
+     - 4
+     - +1.2
+     - 0
+     - +11.9 ps
+     - none
+     - 2
+     - not counted
+     - not counted
+   * - M1
+     - b385077
+     - mended speed grade, layout timing
+     - 4
+     - +10.8
+     - 0
+     - +12.1 ps
+     - none
+     - 0
+     - not counted
+     - not counted
+   * - M2
+     - c9e27c8 less its pin tables
+     - block, 10 ps in hand, layout timing
+     - 3
+     - +24.7
+     - 0
+     - +11.8 ps
+     - none
+     - 0
+     - not counted
+     - not counted
+   * - M2
+     - c9e27c8 less its pin tables, with a marked cell moved
+     - derivative, 10 ps in hand, layout timing; slack check alone
+     - 4
+     - +4.8; +10.8
+     - 0
+     - +11.9 ps; +11.8 ps
+     - none
+     - 0
+     - not counted
+     - not counted
+   * - M3
+     - 58118fc
+     - block, release 1.0's pins, layout timing; slack check alone
+     - 3
+     - +3.6; +9.3
+     - 0
+     - +12.4 ps; +12.2 ps
+     - none
+     - 0
+     - not counted
+     - not counted
+   * - M3
+     - c9e27c8
+     - derivative, release 1.2's pins, layout timing
+     - 4
+     - +6.0
+     - 0
+     - +12.2 ps
+     - none
+     - 0
+     - not counted
+     - not counted
+   * - M3
+     - 58118fc
+     - ECO 1 on the mended block, layout timing
+     - 3
+     - +1.0
+     - 0
+     - +12.4 ps
+     - none
+     - 0
+     - not counted
+     - not counted
+   * - M4
+     - c9e27c8
+     - derivative, whole sign-off, failed on the lock
+     - 4
+     - +10.0
+     - 0
+     - +12.0 ps
+     - none
+     - 0
+     - 96,480
+     - 13,687
+   * - M5
+     - df286ae
+     - speed grade, whole sign-off with the release bars
+     - 4
+     - +25.1
+     - 0
+     - +11.7 ps
+     - none
+     - 0
+     - 98,406
+     - 13,779
+   * - M6
+     - 01b5ae8
+     - derivative, whole sign-off with the release bars
+     - 4
+     - +10.0
+     - 0
+     - +12.0 ps
+     - none
+     - 0
+     - 96,480
+     - 13,687
 
 P1 and P2 ran on 05f86a7 with the configuration ring's RTL as it stood before its commit
 (48f4944), which changed it only in the register write of the report shapes. P3 likewise ran
@@ -590,6 +711,13 @@ sign-off from a fresh build; they supersede L2, B4, B5 and C9 for these levels. 
 routing ended with 56 edges over the derated capacity and F3's with 21, each with free tracks.
 F1's placed-cell count was not kept; its build was replaced by F2's. F5 to F7 are F2 to F4's layouts signed off
 again with the release bars.
+M1 to M8 lay the four earlier levels out again with the mends (``fixes.rst``): M1 to M3 are the
+layouts of the block and the derivative, judged on the layout's timing and on the sign-off
+command's slack check alone, M1 with the flow unchanged, M2 with 10 ps of setup in hand and M3
+with the released pins, which the sign-offs took; M4 is the derivative's first whole sign-off,
+which failed only on the lock, and M5 to M8 the whole sign-offs with the release bars. The
+global routing of the final layouts ended with 20 (block), 9 (derivative), 15 (speed grade) and
+41 (ECO 1) edges over the derated capacity, each with free tracks.
 Cell area is the sign-off command's standard-cell area of the routed block, and placed cells its
 count of the routed block's instances from S1 on.
 
@@ -630,7 +758,10 @@ Records
   ``clock_report_x4_lp_spare.txt``, ``ir_columns_x4_lp_spare.txt``), ECO 2's mapping, counter
   timing, masks and spares used (``map_eco2.txt``, ``masks_eco2.txt``, ``spares_eco2.txt``) and
   its pictures (``eco2_nets.png``, ``eco2_nets_zoom.png``).
-* ``fixes.rst``: F0 to F7, the mends of release 1.6: the tests before the mend
+* ``fixes.rst``: F0 to F7 and M0 to M8, the mends of release 1.6: the tests before the mend
+  (``bench_mends_before.txt`` for the four earlier levels), the earlier levels' sign-offs with
+  their summaries, clock and sensor reports and routed pictures (``*_r16.txt``,
+  ``route_*_r16.png``), and for the low-power levels the tests before the mend
   (``bench_fixes_before.txt``, ``launch_check.txt``), the revision's, the base's and ECO 2's
   sign-offs with their summaries (``signoff_x4_lp_r16.txt``, ``signoff_x4_lp_spare_r16.txt``,
   ``signoff_eco2_r16.txt``) and F5 to F7 with the release bars (``release_bars_r16.txt``), clock, IR, sensor and crossbar reports (``*_r16.txt``), the spare
