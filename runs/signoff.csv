@@ -3,7 +3,7 @@ csi_engine,bench_candidate_cycles,512
 csi_engine,cell_area_um2,12196.2
 csi_engine,core_area_um2,44430.5
 csi_engine,die_area_um2,46278.1
-csi_engine,excepted_endpoints,530
+csi_engine,excepted_endpoints,538
 csi_engine,exceptions,9
 csi_engine,hold_slack_ns,0.012022
 csi_engine,max_delays_ns,0.833
@@ -17,7 +17,7 @@ csi_engine_eco1,bench_candidate_cycles,512
 csi_engine_eco1,cell_area_um2,12260
 csi_engine_eco1,core_area_um2,44430.5
 csi_engine_eco1,die_area_um2,46278.1
-csi_engine_eco1,excepted_endpoints,582
+csi_engine_eco1,excepted_endpoints,588
 csi_engine_eco1,exceptions,9
 csi_engine_eco1,hold_slack_ns,0.012022
 csi_engine_eco1,max_delays_ns,0.833
