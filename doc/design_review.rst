@@ -657,10 +657,11 @@ Mends of release 1.6
 ====================
 
 Four faults of the RTL were found after release 1.5 by cases worked through the interface's
-rules, and they hold in every level. Release 1.6 mends them in ``csi_engine_x4_lp``,
-``csi_engine_x4_lp_spare`` and ``csi_engine_x4_lp_eco2`` (``fixes/patches``); the earlier
-levels keep them as known limits. Rows Z1 to Z4 are the faults, and Z5 to Z8 what was found in
-the work. Runs F0 to F7 are in *Runs of the mends*.
+rules, and they held in every level. Release 1.6 mends them in all seven levels with one RTL
+patch (``fixes/patches/10-rtl.patch``) and a bench patch for each engine count. Rows Z1 to Z4 are
+the faults, Z5 to Z8 what was found in mending the three low-power levels, and Z9 to Z14 what
+was found in mending ``csi_engine``, ``csi_engine_eco1``, ``csi_engine_x4`` and
+``csi_engine_x4_1300``. Runs F0 to F7 and M0 to M8 are in *Runs of the mends*.
 
 .. list-table::
    :header-rows: 1
@@ -717,7 +718,7 @@ the work. Runs F0 to F7 are in *Runs of the mends*.
        request flop takes the reset terms. At a launch edge the word is loaded from the same
        state whether or not the request toggles, and it never changes while a transfer is in
        flight. The crossing rows ``qualified`` and ``reset`` say so.
-     - ``scripts/check_launch.py`` (``make x4_lp-launch-check`` and the other two levels'),
+     - ``scripts/check_launch.py`` (``make x4_lp-launch-check`` and each other level's),
        which traces every held bit's load cone: 3 findings on the unmended RTL of every level,
        none on the mended one (``runs/launch_check.txt``). Its test
        ``tests/launch/run_launch.py`` has 13 cases, six of them one-line faults of a mended
@@ -755,3 +756,55 @@ the work. Runs F0 to F7 are in *Runs of the mends*.
      - The mapping leaves a shared inverter in place and moves its in-cone sinks to a new
        net that carries the complemented cut.
      - ECO 2's mapping and its edited-netlist check; F4.
+   * - Z9
+     - The four faults in ``csi_engine``, ``csi_engine_eco1``, ``csi_engine_x4`` and
+       ``csi_engine_x4_1300``, with the same causes as Z1 to Z4. On each unmended copy the
+       three chained bench runs fail and the launch check finds three loads of the held words
+       that a reset synchronizer reaches.
+     - Critical
+     - The same RTL patch after each level's own. The block is built from a mended copy of
+       the released sources, ECO 1 is laid into the mended block's routed database again, and
+       the derivative and the speed grade are laid out again.
+     - M0 (each level's bench and launch check fail without the mend); M5 to M8 (each level's
+       bench and launch check pass in its sign-off).
+   * - Z10
+     - Found in M1: the floorplan's pin placer sets each pin inside its interface's span from
+       the netlist, so the mended netlists moved 270 of the block's 271 signal pins and 82 of
+       the derivative's, and neither level was a drop-in replacement any more.
+     - Critical
+     - The block places its pins from a table of release 1.0's floorplan (``block/pins.txt``)
+       and the derivative from release 1.2's (``x4_1300/pins.txt``), as the speed grade does.
+     - M3 (pin tables of both routed DEFs equal the released ones); the abstract checks of the
+       speed grade (M5) and of the revision, the base and ECO 2 (CI) against the derivative.
+   * - Z11
+     - Found in M1: with the flow unchanged, the worst setup paths of the block and the
+       derivative were idle scan inputs into the ring registers, +7.8 ps and +1.2 ps in the
+       layout's timing, which the sign-off timer has read up to 8 ps worse (Z7).
+     - Major
+     - The repairs of both keep 10 ps in hand (``block/flow/closure.tcl``, read by the block
+       and ECO 1, and ``x4/flow/closure.tcl``).
+     - M2 and M3; the sign-off slack of each level (M5 to M8).
+   * - Z12
+     - Found in M1: two end-of-line markers at one flop pin of the derivative outlasted the
+       reroute of their net.
+     - Major
+     - None kept. Moving the marked cell one site and routing its nets again cleared them (M2),
+       but the derivative's layout with release 1.2's pins has no marker and needs no move
+       (M3), so the move was not kept.
+     - 0 router markers in M3 and in the derivative's sign-off (M6).
+   * - Z13
+     - Found in M4: the first changes for Z10 to Z12 were made in the block's layout scripts
+       and settings, which are released and locked, so the sign-off command's lock check
+       failed.
+     - Critical
+     - Those scripts are back as released. The block lays out from a folder of its own, as a
+       derivative does, whose ``flow/`` links the released scripts with the block's pin
+       script and settings that read the released ones and then the block's closure settings.
+     - The lock check in every sign-off from M5 on; the block's routed DEF was the same before
+       and after the move (M4).
+   * - Z14
+     - Found in M3: ECO 1's placement on the mended block stopped where a new flop was to cut
+       a scan link that passes an inverter pair of the block's repair.
+     - Major
+     - ECO 1 cuts only links whose second flop shifts from the first through buffers alone.
+     - ECO 1's stage on the mended block (M3) and its sign-off (M8).

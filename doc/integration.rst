@@ -12,17 +12,22 @@ cross the block. The ports, word formats and registers are given in the Batura-C
 interface document, and the design in the Batura-CSI specification.
 
 All coordinates below are in the block's own frame, with the origin at its south-west
-corner and the block in R0. A figure marked S6 comes from the whole sign-off of commit
-25972d3 (run S6, the release run), and the clock figures from ``make clock-insertion`` on the layout and
-the sign-off parasitics of that run (``runs/clock_report.txt``).
+corner and the block in R0. Release 1.6 lays the block out again with the mends of its RTL
+(design review, Mends of release 1.6) and release 1.0's pins. A figure marked M7 comes from
+the whole sign-off of that layout (run M7, routed DEF ba3b7775), and the clock figures from
+``make clock-insertion`` on the layout and the sign-off parasitics of that run
+(``runs/clock_report_r16.txt``). A figure marked S6 is release 1.0's (the release run of
+commit 25972d3) and was not measured again.
 
 Release 1.1 (commit e8c85e4, release run E5) adds the registers ALARM_COUNT and MARGIN_LOW by
-an ECO that keeps the ports, pins, pin order, outline, placement and clock tree of release 1.0.
-Nothing in these notes changes for you beyond the views, described under Hand-off views, and
-a few figures. On E5's sign-off parasitics the ``clk`` insertion at SS is 221.9, 236.9 and
-257.7 ps (min, mean and max), late at most 276.6 ps with 35.2 ps of skew
-(``runs/clock_report_eco1.txt``), the static IR drop is 1.77% on ``VDD`` and 1.72% on
-``VSS``, and the sensor interface's worst hold margin is 14.9 ps (``runs/sensor_timing_eco1.txt``).
+an ECO that keeps the ports, pins, pin order, outline, placement and clock tree of the block.
+Release 1.6 lays the ECO into the mended block's routed database again (run M8, routed DEF
+50382328). Nothing in these notes changes for you beyond the views, described under Hand-off
+views, and a few figures. On M8's sign-off parasitics the ``clk`` insertion at SS is 217.2,
+234.4 and 260.4 ps (min, mean and max), late at most 279.8 ps with 44.4 ps of skew
+(``runs/clock_report_eco1_r16.txt``), the static IR drop is 1.78% on ``VDD`` and 1.73% on
+``VSS``, and the sensor interface's worst hold margin is 16.0 ps
+(``runs/sensor_timing_eco1_r16.txt``).
 
 Release 1.2 adds the four-engine derivative ``csi_engine_x4``, a block of its own with
 the same ports, pin order, clocks, modes and sensor. What changes for you is given under
@@ -59,14 +64,14 @@ from the tester at 100 MHz, in phase at the block's pins.
      - 2.75 to 3.24
 
 The insertion delay below runs from each clock pin to every sink of that clock. For
-``clk`` these are the 17,481 flops, the clock pins of the 30 SRAMs and the sensor's
-clock pin, and for ``clk_ring`` the 408 flops and two lockup latches of the ring.
+``clk`` these are the 17,534 flops, the clock pins of the 30 SRAMs and the sensor's
+clock pin, and for ``clk_ring`` the 408 flops and four lockup latches of the ring.
 Each figure is the arrival midway between the early and the late arrival, which with
 the block's symmetric 5% derate is the delay without derates. The slow corner (SS) is
 0.63 V and 100 C, and the fast corner (FF) 0.77 V and 0 C. A BUFx2_ASAP7_75t_R drives
 each clock pin, as for every input.
 
-.. list-table:: Insertion delay in ps (make clock-insertion, S6)
+.. list-table:: Insertion delay in ps (make clock-insertion, M7)
    :header-rows: 1
 
    * - Clock
@@ -78,40 +83,41 @@ each clock pin, as for every input.
      - Mean over the flops
    * - ``clk``
      - SS
-     - 221.7
-     - 236.7
-     - 257.6
-     - 35.8
-     - 236.6
+     - 216.5
+     - 233.6
+     - 259.7
+     - 43.2
+     - 233.6
    * - ``clk``
      - FF
-     - 141.2
-     - 157.0
-     - 176.8
-     - 35.6
-     - 156.9
+     - 139.5
+     - 154.3
+     - 175.5
+     - 35.9
+     - 154.3
    * - ``clk_ring``
      - SS
-     - 242.1
-     - 247.6
-     - 250.3
-     - 8.1
-     - 247.6
+     - 241.9
+     - 245.4
+     - 250.1
+     - 8.2
+     - 245.4
    * - ``clk_ring``
      - FF
-     - 162.0
-     - 165.1
-     - 167.9
-     - 5.9
-     - 165.1
+     - 157.1
+     - 160.0
+     - 164.8
+     - 7.7
+     - 160.0
 
 The figures are the same in func and shift. The latest ``clk`` sink is an SRAM clock
-pin of engine 2 and the earliest a flop of the report formatter. With the late derate
-the largest ``clk`` insertion is 276.5 ps at SS and the skew 35.3 ps, against the
-block's limits of 380 ps and 60 ps. The mean over the flops is the reference of the
-port budgets (see below), and it agrees within 0.1 ps with the clock arrival that S6
-measured (236.7 ps and 157.0 ps for ``clk``, 247.7 ps and 165.1 ps for ``clk_ring``,
-and 184.6 ps and 193.0 ps at the typical corner).
+pin of engine 2 and the earliest a flop of an engine. With the late derate the largest
+``clk`` insertion is 279.1 ps at SS and the skew 44.4 ps, against the block's limits of
+380 ps and 60 ps. The mean over the flops is the reference of the port budgets (see
+below), and it agrees within 0.2 ps with the clock arrival that M7 measured (233.6 ps and
+154.3 ps for ``clk``, 245.6 ps and 160.0 ps for ``clk_ring``, and 181.9 ps and 189.5 ps at
+the typical corner). The mean ``clk`` insertion is 3.1 ps earlier at SS and 2.7 ps
+earlier at FF than release 1.0's.
 
 Balance the registers of each neighbouring interface to the mean over the flops. The
 ring ports are timed on ``clk_ring`` alone, so the previous and the next ring node must
@@ -128,10 +134,10 @@ Port budgets
 A budget is the part of the period that your side of an interface uses. It counts from
 the clock edge as it arrives at the block's flops on average, which is the mean over
 the flops given above. The hand-off SDC names a register near that mean as the
-reference pin of every port delay (``u_snap_store.g_bank[8].queue_row[2][3]$_DFFE_PP_/CLK``
-for ``clk`` and ``u_cfg_ring.config_hold[82]$_DFFE_PP_/CLK`` for ``clk_ring``). The
-clock pins of the port registers lie within 15.5 ps of the mean at every corner in
-func (S6).
+reference pin of every port delay (``u_snap_store.g_bank[10].queue_data[0][16]$_DFFE_PP_/CLK``
+for ``clk`` and ``u_cfg_ring.config_hold[68]$_DFFE_PP_/CLK`` for ``clk_ring``, M7). In release
+1.0's layout the clock pins of the port registers lay within 15.5 ps of the mean at every
+corner in func (S6).
 
 An input must arrive at the pin no later than the budget after the reference edge, and
 must not change before that edge. For an output, your side has the budget from the pin
@@ -296,19 +302,19 @@ Scan chains
 ===========
 
 The block has 16 chains, from ``scan_in[n]`` to ``scan_out[n]``. They hold every flop
-but the 18 synchronizer flops, 17,871 in all. Fifteen chains hold 1,117 flops and chain 15
-holds 1,116, so a load takes 1,117 shift cycles. Chains 9 and 10 start on ``clk_ring``
-flops and pass to ``clk`` flops through a lockup latch each (``scan_lockup_9`` and
-``scan_lockup_10``, DLLx1_ASAP7_75t_R on ``clk_ring``, transparent while it is low),
-which adds no shift cycle. The chains are stitched through the flops' inverting
-outputs, so chains 0 to 14 give out the complement of the bits shifted in and chain 15
-gives them out true. ``build/csi_engine/scan_chains.txt`` lists every chain position
+but the 18 synchronizer flops, 17,924 in all. Chains 0 to 3 hold 1,121 flops and the others
+1,120, so a load takes 1,121 shift cycles. Chains 6, 8, 9 and 10 start on ``clk_ring`` flops
+and pass to ``clk`` flops through a lockup latch each (``scan_lockup_6``, ``scan_lockup_8``,
+``scan_lockup_9`` and ``scan_lockup_10``, DLLx1_ASAP7_75t_R on ``clk_ring``, transparent while
+it is low), which adds no shift cycle. The chains are stitched through the flops' inverting
+outputs, so chains 0 to 3 give out the complement of the bits shifted in and the others give
+them out true. ``build/csi_engine/scan_chains.txt`` lists every chain position
 with its instance, clock and parity.
 
 Shift with ``scan_mode`` and ``scan_en`` at 1 and both clocks at 100 MHz in phase. The
 sensor is disabled while ``scan_mode`` is 1. The shift simulation of the routed netlist
-passes through every chain, and shift hold closes with 12.0 ps to spare at FF (S6,
-``runs/scan_shift.rst``).
+passes through every chain, and shift hold closes with 12.2 ps to spare at FF (M7; the
+shift simulation is described in ``runs/scan_shift.rst``).
 
 Power
 =====
@@ -367,9 +373,10 @@ and along each row a bump every 21.6 um from x = 10.8 um, alternately ``VDD`` an
 ``VSS`` with ``VDD`` first. That gives five rows of 11 bumps, 30 on ``VDD`` and 25 on
 ``VSS``. The static analysis feeds each rail at every strap of its own under each of
 its bumps, 75 points on ``VDD`` and 60 on ``VSS`` (``scripts/power_sources.py``,
-``signoff/csi_engine_power.toml``). With these feeds and 146.9 mW (the workload run,
-func, typical corner) the drop is 1.77% (12.4 mV) on ``VDD`` at the job SRAM and 1.72%
-(12.0 mV) on ``VSS`` at the report-state SRAM, against a limit of 2% (S6). The limit
+``signoff/csi_engine_power.toml``). With these feeds and 147.3 mW (the workload run,
+func, typical corner) the drop is 1.78% (12.4 mV) on ``VDD`` at the job SRAM and 1.73%
+(12.1 mV) on ``VSS`` at the report-state SRAM, against a limit of 2% (M7). The sensor's
+supply pins drop 0.43% and 0.54%. The limit
 counts from the M9 pins inward, so the drop of your grid up to the pins comes on top.
 If your bumps lie differently, the drop must be checked again with your feed points.
 
@@ -392,7 +399,7 @@ are valid 150 ps (slow), 120 ps (typical) and 90 ps (fast) after the clock pin. 
 shift ``en`` is held at 0 through ``scan_mode``, so only 12 of its 13 input pins are
 timed there.
 
-.. list-table:: Sensor interface slack in ps (S6, runs/sensor_timing.txt)
+.. list-table:: Sensor interface slack in ps (M7, runs/sensor_timing_r16.txt)
    :header-rows: 1
 
    * - Mode
@@ -403,28 +410,28 @@ timed there.
      - Output hold
    * - func
      - SS
-     - 566.2
-     - 61.5
-     - 587.5
-     - 124.1
+     - 568.8
+     - 65.7
+     - 564.9
+     - 121.4
    * - func
      - FF
-     - 648.3
-     - 14.9
-     - 680.6
-     - 70.6
+     - 649.6
+     - 15.9
+     - 670.0
+     - 67.8
    * - shift
      - SS
-     - 9737.9
-     - 61.5
-     - 9754.5
-     - 124.1
+     - 9735.8
+     - 65.7
+     - 9731.9
+     - 121.4
    * - shift
      - FF
-     - 9818.8
-     - 14.9
-     - 9847.6
-     - 70.6
+     - 9816.6
+     - 15.9
+     - 9837.0
+     - 67.8
 
 Hand-off views
 ==============
@@ -574,9 +581,11 @@ these insertion figures over the flops:
 With the late derate the largest ``clk`` insertion is 271.1 ps at SS and the skew
 24.4 ps. The latest sink is a sum SRAM and the earliest a flop of an engine. The mean ``clk``
 insertion is 0.3 ps earlier at SS and 2.1 ps later at FF than release 1.2's. The
-ring tree is built to the core tree's insertion, as in the block. The SDC and its
-budgets' reference pins are the block's, and the Liberty views carry the insertion in
-their clock-tree arcs.
+ring tree is built to the core tree's insertion, as in the block. The SDC's budgets are the
+block's, and it names registers near the means as their reference pins
+(``u_snap_store.g_bank[13].head[1]$_SDFFE_PP0P_/CLK`` for ``clk`` and
+``u_cfg_ring.config_request$_DFFE_PP_/CLK`` for ``clk_ring``). The Liberty views carry the
+insertion in their clock-tree arcs.
 
 The supply pins are the M9 straps at the block's pitch and offsets, 37 on ``VDD``
 (x = 8.36 + 6.4k um, k = 0 to 36) and 38 on ``VSS`` (x = 5.16 + 6.4k um, k = 0 to 37),

@@ -726,9 +726,8 @@ the upper half again, and repeat when the two upper values differ.
 Writable registers reach the core through a handshake. The ring side loads a hold
 register with all writable registers and toggles a request, and the core takes its
 copies from the hold register. The hold register never changes while a transfer is
-in flight. From release 1.6 a transfer launched at the edge where either reset asserts
-leaves whole or not at all; earlier releases can send a word that is part old and part
-new at that edge. A new transfer starts when none is in flight and a register has changed
+in flight. A transfer launched at the edge where either reset asserts leaves whole or
+not at all. A new transfer starts when none is in flight and a register has changed
 since the last one, or when the core asks for a reload. The node updates a register
 one ring cycle after its data word, and the core copies follow about three ring
 cycles after the data word. While the core runs, a write that has to wait for a
@@ -948,14 +947,13 @@ Where requests meet
        34 cycles after the drop, and later while the alarm holds the rotation. The
        omitted entry is queued at once. The slot stays in DRAIN until that entry
        has been sent, no engine holds the report and 64 cycles have passed, so no
-       metric of it reaches the slot's next report. From release 1.6 a report taken
-       on the slot afterwards keeps its jobs when the alarm has held the rotation
-       through the drain; earlier releases can abandon them.
+       metric of it reaches the slot's next report. A report taken on the slot
+       afterwards keeps its jobs when the alarm has held the rotation through the
+       drain.
    * - Slot taken again while units of its previous report still run
-     - From release 1.6 those units run to their 16th window and count in UNITS_DONE,
-       but not against the new report, a drop of the new report does not abandon
-       them, and their metrics are dropped. In earlier releases they count against
-       the new report, which can then be dropped as late, and its drop abandons them.
+     - Those units run to their 16th window and count in UNITS_DONE, but not against
+       the new report, a drop of the new report does not abandon them, and their
+       metrics are dropped.
 
 Sequencing rules for L1
 =======================

@@ -5,22 +5,26 @@ Batura-CSI release notes
 Release 1.6
 ===========
 
-Release 1.6 mends four faults of the RTL (design review, Mends of release 1.6) in the three
-newest levels and lays each of them out again: ``csi_engine_x4_lp``, ``csi_engine_x4_lp_spare``
-and ``csi_engine_x4_lp_eco2``. Each stays a drop-in replacement for ``csi_engine_x4`` with release
-1.2's cell name, ports, outline, pins, M9 straps, bumps and constraints. The mends are patches
-applied after each level's own (``fixes/patches``), so the released sources are unchanged:
+Release 1.6 mends four faults of the RTL (design review, Mends of release 1.6) in all seven
+levels and lays each of them out again. Each keeps its release's cell name, ports, outline, pins,
+M9 straps, bumps and constraints, so it is a drop-in replacement for the level it mends. The
+mends are patches applied after each level's own (``fixes/``), so the released sources are
+unchanged, and the block is now built from a mended copy of them:
 
+* ``csi_engine``, run M7, routed DEF ba3b7775 (``eco/released_def.sha256``);
+* ``csi_engine_eco1``, ECO 1's stage run again on M7's block, run M8, routed DEF 50382328;
+* ``csi_engine_x4``, run M6, routed DEF e2ef58e3 (``x4/released_def.sha256``);
+* ``csi_engine_x4_1300``, run M5, routed DEF 671b51d8 (``x4_1300/released_def.sha256``);
 * ``csi_engine_x4_lp``, run F2, routed DEF 2f386650 (``x4_lp/released_def.sha256``);
 * ``csi_engine_x4_lp_spare``, run F3, routed DEF e1a14a8c (``x4_lp_spare/released_def.sha256``);
 * ``csi_engine_x4_lp_eco2``, ECO 2's stage run again on F3's base, run F4, routed DEF d5bac6dc
   (``eco/eco2/released_def.sha256``).
 
-Releases 1.0 to 1.3 are unchanged, keep their routed DEFs (592ff5fb, be9029bb, db84a718 and
-fa6dbddd) and keep the four faults as known limits. The unmended revision of release 1.4
-(22e1422e) is built by commit 6b27dfb, and the unmended base and ECO 2 of release 1.5 (0c687e93
-and a46ea37e) by commit eeba5ef; the tree now builds the mended levels in their place. No
-script or patch of those builds is left unused.
+The unmended layouts are built by their commits: releases 1.0 to 1.3 (routed DEFs 592ff5fb,
+be9029bb, db84a718 and fa6dbddd) by commit b6d93a3, the revision of release 1.4 (22e1422e) by
+commit 6b27dfb, and the base and ECO 2 of release 1.5 (0c687e93 and a46ea37e) by commit eeba5ef.
+The tree now builds the mended levels in their place. ECO 1's stage runs again on the mended
+block, so no script or patch of those builds is left unused.
 
 Changes from 1.5
 ----------------
@@ -36,8 +40,21 @@ Changes from 1.5
   ``short_resets``, chained after ``rank2``, ``snapshot`` and ``reset_core`` (verification,
   Mends of release 1.6). ECO 2's bench patch no longer carries the chaining, which the mends'
   bench adds.
-* ``scripts/check_launch.py`` and its test: the held words' load cones, in each mended level's
-  sign-off target and in CI. The crossing rows ``qualified`` and ``reset`` state what now holds.
+* ``fixes/three_engine`` and ``fixes/three_engine_eco1``: the same three cases for the benches
+  of ``csi_engine`` and ``csi_engine_eco1``. The derivative and the speed grade carry both
+  patches of ``fixes/patches`` after their own.
+* ``scripts/check_launch.py`` and its test: the held words' load cones, in every level's
+  sign-off target and in CI. The crossing rows ``qualified`` and ``reset`` of every level state
+  what now holds.
+* The block is built from a mended copy (``make src``) and laid out from a folder of its own,
+  whose ``flow/`` links the released scripts, with release 1.0's pins placed from a table
+  (``block/pins.txt``) and 10 ps of setup in hand (``block/flow/closure.tcl``), which ECO 1 reads
+  too (review rows Z10, Z11 and Z13). The derivative places release 1.2's pins from the speed
+  grade's table and keeps 10 ps in hand too (``x4/flow/closure.tcl``).
+* ECO 1's placement cuts only scan links whose second flop shifts from the first through buffers
+  alone (Z14), and its frozen table is written again from its stage on the mended block.
+* ``make block-signoff`` signs off the block and ECO 1; ``make signoff`` runs it and the six
+  other levels' targets.
 * ``x4_lp/flow/closure.tcl``: the revision's repairs keep 10 ps of setup in hand (review row Z7).
 * ``scripts/eco_spare_map.py``: a cut may leave a shared inverter on its net and take the
   inverter's in-cone sinks to a new net with the complement (Z8). ECO 2 now rewires nine spares,
@@ -45,6 +62,77 @@ Changes from 1.5
 * The interface, specification and integration notes give the bounds that the RTL meets for the
   status word's age, the status fields' events, writes around a core reset, the ready outputs
   after a short core reset, zero-count triggers and SYMBOL_LEN.
+
+Figures, runs M5 to M8
+----------------------
+
+Each of the four earlier levels was signed off with the release bars on a fresh build at the
+commit named in ``runs/fixes.rst``, and every project check of its target passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Figure
+     - Block (M7)
+     - ECO 1 (M8)
+     - Derivative (M6)
+     - Speed grade (M5)
+   * - Sign-off
+     - SIGNOFF PASS, 29 checks, record 16 of 16
+     - SIGNOFF PASS, 30 checks, ``frozen`` 7 of 7 items, record 16 of 16
+     - SIGNOFF PASS, 29 checks, record 16 of 16
+     - SIGNOFF PASS, 29 checks, record 16 of 16
+   * - Setup, func SS; hold at FF
+     - +9.3 ps; +12.2 ps
+     - +8.3 ps; +12.2 ps
+     - +10.0 ps; +12.0 ps
+     - +25.1 ps at 769 ps; +11.7 ps
+   * - Power on the workload at TT
+     - 147.3 mW
+     - 147.4 mW
+     - 158.3 mW
+     - 171.2 mW
+   * - Static IR drop; sensor pins
+     - VDD 1.78%, VSS 1.73%; 0.43% and 0.54%
+     - VDD 1.78%, VSS 1.73%; 0.43% and 0.55%
+     - VDD 1.77%, VSS 1.54%; 0.71% and 0.81%
+     - VDD 1.39%, VSS 1.26%; 0.73% and 0.83%
+   * - ``clk`` late insertion and skew at SS
+     - 279.1 and 44.4 ps
+     - 279.8 and 44.4 ps
+     - 271.1 and 24.4 ps
+     - 292.7 and 22.0 ps
+   * - Sensor interface, worst hold at FF
+     - 15.9 ps
+     - 16.0 ps
+     - 15.8 ps
+     - 20.0 ps
+   * - Cells, synthesized and routed
+     - 75,045 and 85,229
+     - 74,688 and 85,826 (815 added, 218 removed, 2,003 nets rerouted)
+     - 84,819 and 96,480
+     - 85,737 and 98,406
+   * - SLVT share; utilization routed
+     - 8.5%; 62.4%
+     - 8.5%; 62.5%
+     - 7.9%; 62.5%
+     - 7.4%; 62.7%
+   * - Scan chains
+     - 16 of 1,120 and 1,121 flops
+     - 16 of 1,120 to 1,140 flops
+     - 16 of 1,219 and 1,220 flops
+     - 16 of 1,219 and 1,220 flops
+   * - Mutants; coverage of lines and branches
+     - 27 of 30 and 19 of 20; 99.7% and 99.7%
+     - 26 of 30 and 19 of 20; 99.7% and 99.8%
+     - 27 of 30 and 19 of 20; 99.7% and 99.8%
+     - 27 of 30 and 19 of 20; 99.7% and 99.8%
+   * - Routed DEF; pins
+     - ba3b7775; release 1.0's
+     - 50382328; the block's
+     - e2ef58e3; release 1.2's
+     - 671b51d8; release 1.2's
 
 Figures, runs F2 to F4
 ----------------------
@@ -110,21 +198,27 @@ Known limits
 ------------
 
 * The release run of the seven levels (``make signoff SIGNOFF_ARGS=--release`` on a clean clone)
-  was not run, so release 1.6 is not made. Each level was signed off by its own target from a
-  fresh build (F2 to F4), and again with the release bars on that build (F5 to F7, ``SIGNOFF
-  PASS`` at all three, ``runs/release_bars_r16.txt``).
-* The four faults remain in releases 1.0 to 1.3 (``csi_engine``, ``csi_engine_eco1``,
-  ``csi_engine_x4`` and ``csi_engine_x4_1300``), which were not laid out again.
+  was not run, so release 1.6 is not made. Each level was signed off on a fresh build of its
+  own: the three low-power levels by their targets (F2 to F4) and again with the release bars on
+  those builds (F5 to F7, ``runs/release_bars_r16.txt``), the four earlier levels with the release
+  bars (M5 to M8).
+* The block's and ECO 1's exceptions cover 8 and 6 more endpoints than in releases 1.0 and 1.1,
+  and those figures were recorded again; the likely cause, scan chains that now start on
+  ``clk_ring`` in four places rather than two, was not traced endpoint by endpoint. ECO 1's
+  setup margin, +8.3 ps on an idle scan input into the ring node, is the thinnest of the seven
+  levels.
 * The launch check reads the RTL only, and covers the two held words; the receiving side and
   the other crossings rest on the sign-off command's ``crossings`` check.
 * The bench's weaknesses for the mends are listed in the verification notes: the late-drop tries
-  hold the second report's job back to meet the window, and the orphan-metric tries rest on one
-  candidate with about 100 cycles of margin.
-* The DRC deck samples windows: the default draw and one seeded draw of each new layout covered
-  176 (revision) and 177 (base, ECO 2) of 525 windows with no judged marker; the others were not
+  hold the second report's job back to meet the window, the orphan-metric tries rest on one
+  candidate with about 100 cycles of margin, and ``short_resets`` catches the third fault
+  through the assertions alone.
+* The DRC deck samples windows: the default draw and one seeded draw of each low-power layout
+  covered 176 (revision) and 177 (base, ECO 2) of 525 windows with no judged marker, and the
+  default draw of each of the four earlier levels' layouts passed; the other windows were not
   checked.
-* Every limit of release 1.5 holds for the base and ECO 2, and every limit of release 1.4 for
-  the revision, apart from the four faults.
+* Every limit of release 1.5 holds for the base and ECO 2, every limit of release 1.4 for the
+  revision, and every limit of releases 1.0 to 1.3 for their levels, apart from the four faults.
 
 Release 1.5
 ===========
@@ -216,7 +310,8 @@ Figures of the new levels, runs B4 and C9
 Known limits
 ------------
 
-* **Faults mended in release 1.6.** This release has them (design review, Mends of release 1.6):
+* **Faults mended in release 1.6.** This release, as its commit builds it, has them (design
+  review, Mends of release 1.6), and release 1.6 mends them in every level:
   a slot dropped just before or during an alarm and taken again under it loses its next report
   (Z1); a report taken on a slot while the previous report's unit still runs can be dropped as
   late, its drop abandons that unit, and such a unit's metric of a candidate beyond its own
@@ -339,7 +434,8 @@ Figures of the revision, runs L2 and L3
 Known limits
 ------------
 
-* **Faults mended in release 1.6.** This release has them (design review, Mends of release 1.6):
+* **Faults mended in release 1.6.** This release, as its commit builds it, has them (design
+  review, Mends of release 1.6), and release 1.6 mends them in every level:
   a slot dropped just before or during an alarm and taken again under it loses its next report
   (Z1); a report taken on a slot while the previous report's unit still runs can be dropped as
   late, its drop abandons that unit, and such a unit's metric of a candidate beyond its own
@@ -453,7 +549,8 @@ Figures of the speed grade, run G4
 Known limits
 ------------
 
-* **Faults mended in release 1.6.** This release has them (design review, Mends of release 1.6):
+* **Faults mended in release 1.6.** This release, as its commit builds it, has them (design
+  review, Mends of release 1.6), and release 1.6 mends them in every level:
   a slot dropped just before or during an alarm and taken again under it loses its next report
   (Z1); a report taken on a slot while the previous report's unit still runs can be dropped as
   late, its drop abandons that unit, and such a unit's metric of a candidate beyond its own
@@ -566,7 +663,8 @@ Known limits of 1.2
 The known limits of releases 1.0 and 1.1 below hold for the derivative too, and these are
 its own or its figures:
 
-* **Faults mended in release 1.6.** This release has them (design review, Mends of release 1.6):
+* **Faults mended in release 1.6.** This release, as its commit builds it, has them (design
+  review, Mends of release 1.6), and release 1.6 mends them in every level:
   a slot dropped just before or during an alarm and taken again under it loses its next report
   (Z1); a report taken on a slot while the previous report's unit still runs can be dropped as
   late, its drop abandons that unit, and such a unit's metric of a candidate beyond its own
@@ -709,7 +807,8 @@ Known limits of 1.1
 The known limits of release 1.0 below still hold, apart from the missing shift Liberty, which
 ``make eco-views`` now writes for each corner. Release 1.1 adds these:
 
-* **Faults mended in release 1.6.** This release has them (design review, Mends of release 1.6):
+* **Faults mended in release 1.6.** This release, as its commit builds it, has them (design
+  review, Mends of release 1.6), and release 1.6 mends them in every level:
   a slot dropped just before or during an alarm and taken again under it loses its next report
   (Z1); a report taken on a slot while the previous report's unit still runs can be dropped as
   late, its drop abandons that unit, and such a unit's metric of a candidate beyond its own
@@ -799,7 +898,8 @@ Figures of run S6
 Known limits
 ============
 
-* **Faults mended in release 1.6.** This release has them (design review, Mends of release 1.6):
+* **Faults mended in release 1.6.** This release, as its commit builds it, has them (design
+  review, Mends of release 1.6), and release 1.6 mends them in every level:
   a slot dropped just before or during an alarm and taken again under it loses its next report
   (Z1); a report taken on a slot while the previous report's unit still runs can be dropped as
   late, its drop abandons that unit, and such a unit's metric of a candidate beyond its own

@@ -478,9 +478,7 @@ completed runs on: its units end their 16th windows and count in UNITS_DONE, but
 count against no report's remaining units, the slot's next report neither cancels nor
 waits for them, and their metrics are dropped. The engine's pending cancel follows the
 scheduler's request in every cycle, so a cancel withdrawn when DRAIN ends never reaches
-the slot's next report, even when the alarm has held the rotation. This holds from
-release 1.6 (``csi_engine_x4_lp`` and the levels built on it). Earlier releases track
-units and cancels by slot number alone (design review, rows Z1 and Z2).
+the slot's next report, even when the alarm has held the rotation.
 
 A report in DRAIN returns to FREE once its entry has been sent, no engine holds it
 and 64 cycles have passed since the last engine left it. The 64 cycles exceed the
@@ -841,10 +839,11 @@ ECO 1: droop statistics on release 1.0
 ======================================
 
 Release 1.0 (commit 25972d3) is signed off and frozen. Its RTL, testbench and cases,
-constraints, flow scripts, design description and macro views stay as they are, so
-``make`` still rebuilds the 1.0 database, and its routed DEF keeps its hash
-(592ff5fb). Release 1.1 adds the droop statistics as a functional ECO on that
-database.
+constraints, flow scripts, design description and macro views stay as they are, and commit
+b6d93a3 still rebuilds the 1.0 database with its routed DEF hash (592ff5fb). Release 1.1 adds
+the droop statistics as a functional ECO on that database. From release 1.6 the tree builds
+the block from a mended copy of those sources (Batura-CSI design review, Mends of release 1.6),
+and the ECO is laid into the mended block's database in the same way.
 
 Patched copy
 ------------
@@ -901,8 +900,10 @@ the content of its inputs changes.
        not behind a clock gate, with at most 8 new sinks on any leaf. Each new flop joins
        the chain link between two released flops of its clock where it adds the least
        wire, with at most 20 new flops on a chain, and the chain list is written again.
-       The released chains hold 1,116 to 1,118 flops, so the chains stay within 2% of
-       each other, against the limit of 10%.
+       Only a link whose second flop shifts from the first through buffers alone is cut,
+       not one that passes an inverter pair of the block's repair. The block's chains
+       hold 1,120 and 1,121 flops, so the chains stay within 2% of each other, against the
+       limit of 10%.
    * - e3_grt
      - Released cells are kept from repair. The design is routed globally, slew, load
        and setup of the new logic are repaired, and the result is judged here. Cells
@@ -1000,10 +1001,13 @@ function with four matrix engines and 32 SRAMs, as a block of its own with its o
 outline. Its ports, clocks, modes and pin order are those of ``csi_engine``, on the
 same edges in the same order, so that the chip team can place either configuration
 with the same routing to its neighbours. Each interface keeps its span, measured from the
-middle of its edge, and the placer sets the pins inside it, so the positions differ from
-the block's: ``clk`` is at 122.268 um on the north edge instead of 117.708 um, and the
-ring pins start 19.9 um west of the middle of the south edge instead of 1.5 um (*Batura-CSI integration*, Four-engine
-derivative).
+middle of its edge, and release 1.2's placer set the pins inside it, so the positions differ
+from the block's: ``clk`` is at 122.268 um on the north edge instead of 117.708 um, and the
+ring pins start 19.9 um west of the middle of the south edge instead of 1.5 um (*Batura-CSI
+integration*, Four-engine derivative). Since the placer sets them from the netlist, every level
+now takes its release's pins from a table (``block/pins.txt`` for the block, release 1.2's
+``x4_1300/pins.txt`` for every four-engine level), so that a changed netlist leaves them in
+place.
 Its locked limits are the block's timing, IR, layer and power limits with a cell
 ceiling of its own, 164,000, twice the specification's estimate of about 82,000 placed
 cells for the planned configuration, and the outline below as a goal: a die area of at
@@ -1412,8 +1416,8 @@ What changes
      - timed from ``clk``
      - timed from the clock of their chain's first register
    * - Signal pins
-     - set by the placer inside each interface's span
-     - placed from release 1.2's routed DEF (``x4_1300/pins.txt``)
+     - release 1.2's, from its routed DEF (``x4_1300/pins.txt``)
+     - the same
    * - M5 and M6 straps
      - the block's pitch of 5.4 um
      - doubled over the scheduler's and the formatter's columns (M5) and the north rows (M6)

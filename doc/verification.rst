@@ -557,9 +557,11 @@ flops apart and shifts through all 16 chains of the base and of the ECO.
 Mends of release 1.6
 ====================
 
-The revision, the base and ECO 2 carry the mends' bench (``fixes/patches/30-bench.patch``),
-whose three cases run after existing ones in the same run, since the sign-off command takes at
-most 12 runs:
+Every level carries the mends' bench, whose three cases run after existing ones in the same run,
+since the sign-off command takes at most 12 runs. The four-engine levels take
+``fixes/patches/30-bench.patch``; ``csi_engine`` and ``csi_engine_eco1`` take the same cases
+ported to their benches (``fixes/three_engine`` and ``fixes/three_engine_eco1``), which differ
+only where the older benches lack a helper or the droop model.
 
 .. list-table::
    :header-rows: 1
@@ -585,9 +587,12 @@ most 12 runs:
        rise again, STATUS0 to STATUS3 and UNITS_DONE are cleared, and a new report gives its
        result.
 
-On the unmended revision the three runs fail and the other nine pass (run F0 in *Runs of the
-mends*); with the engines' drop of unowned metrics changed back, ``slot_reuse`` fails alone.
-Over eight seeds each case failed every time without the mend and passed every time with it.
+On the unmended RTL of every level the three runs fail and the other nine pass (runs F0 and M0
+in *Runs of the mends*, ``runs/bench_fixes_before.txt`` and ``runs/bench_mends_before.txt``). On
+the three-engine levels ``slot_reuse`` first shows a report sent omitted where a valid one is
+due, and its UNITS_DONE check fails after it. With the engines' drop of unowned metrics changed
+back, ``slot_reuse`` fails alone (F0). Over eight seeds each case failed every time without the
+mend and passed every time with it, on the revision and on both three-engine levels.
 The bench's script gains operations for a short core reset, whose pin changes keep at least
 0.1 ns from every edge of both clocks, and for a mark on UNITS_DONE.
 
@@ -595,15 +600,17 @@ The bench's script gains operations for a short core reset, whose pin changes ke
 reads a level's RTL, traces the load cone of every bit of the two held words and fails where the
 output of a reset synchronizer or a reset pin reaches it, other than the power-up reset that
 resets the word together with its request. Its test (``tests/launch/run_launch.py``, 13 cases)
-runs it on a small node with the fault and one without, on the three-engine RTL, which must fail,
-and on six one-line faults of the mended node, and requires it to stop on a missing tool, file or
-register.
+runs it on a small node with the fault and one without, on the released three-engine RTL, which
+must fail, and on six one-line faults of the mended node, and requires it to stop on a missing
+tool, file or register. Each level's sign-off target and CI run it on the level's mended copy.
 
 Weaknesses remain. The late-drop tries of ``slot_reuse`` hold the second report's job back until
 the first report's unit ends between the trigger and the job, because with the job sent straight
 after the beats the drop came in only 1 of 16 tries. In the sign-off command's simulator
 ``read_latency`` fires only for resets that span one or two core edges, and the run stops at the
-first assertion, so the checks after later resets are not reached on the unmended RTL. The
+first assertion, so the checks after later resets are not reached on the unmended RTL. Run with
+the assertions allowed to continue, the other 18 resets pass on the unmended RTL, so
+``short_resets`` catches the third fault through the assertions alone. The
 orphan-metric tries catch the fault through the second report's candidate 2 alone, with a margin
 of about 100 cycles in the widest of their shapes (four subbands). The launch check is structural
 and reads the RTL only: it does not see a synthesized netlist, the receiving side, or any other

@@ -399,8 +399,8 @@ picture is ``runs/route_x4_r16.png``.
 M7: the block
 =============
 
-The block's sign-off ran step by step on its build at commit 46faa6d (``make route``, routed DEF
-ba3b7775), with ``SIGNOFF_ARGS=--release``. Its project checks passed: the feed points, the
+The block's sign-off ran step by step at commit 46faa6d on its build of commit 58118fc (``make
+route``, routed DEF ba3b7775), with ``SIGNOFF_ARGS=--release``. Its project checks passed: the feed points, the
 hand-off views and their read-back, equivalence, scan balance and shift, the floorplan checks,
 the simulations, the launch check and the DEF's hash, and after the sign-off run the sensor
 timing and IR, worst paths and the clock report. The first whole run failed on one check::
@@ -418,7 +418,8 @@ one. The figure was written to ``runs/signoff.csv`` by ``signoff run -j 4
 signoff/csi_engine.toml --only exceptions --record``, and the whole sign-off with the release
 bars was run again on the same build.
 
-The second whole run passed (``runs/signoff_r16.txt``), and its figures are the first run's.
+The second whole run, at commit b9ce78a, passed (``SIGNOFF PASS csi_engine: 29 passed``, record
+16 of 16, ``runs/signoff_r16.txt``), and its figures are the first run's.
 The routed picture is ``runs/route_r16.png``.
 
 .. list-table::
@@ -446,3 +447,55 @@ The routed picture is ``runs/route_r16.png``.
    * - Scan chains
      - 16 of 1,116 and 1,117 flops
      - 16 of 1,120 and 1,121 flops
+
+M8: ECO 1 on the mended block
+=============================
+
+ECO 1's stage ran again on M7's routed database at commit 58118fc, with its placement cutting
+only clean scan links (review row Z14), and its frozen table was written again from the stage's
+lists (commit 135c0e7). Its checks that need no sign-off passed at commit 46faa6d: the frozen
+table against a fresh one, the hand-off views and their read-back, equivalence with the patched
+RTL, the scan shift, the floorplan checks, the feed points, the simulations and the launch
+check. The first whole sign-off was stopped when the block's failed on the record, since ECO
+1's exceptions had widened too (588 endpoints against 582); that figure was recorded as the
+block's was. The whole sign-off with the release bars at commit b9ce78a passed: ``SIGNOFF PASS
+csi_engine_eco1: 30 passed``, ``frozen`` 7 of 7 items, record 16 of 16
+(``runs/signoff_eco1_r16.txt``), and then the sensor timing and IR, worst paths and the clock
+report (``runs/clock_report_eco1_r16.txt``, ``runs/sensor_timing_eco1_r16.txt``). Its routed
+picture is ``runs/route_eco1_r16.png``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - E5 (release 1.1)
+     - M8 (mended)
+   * - Cells added, removed, moved, resized; nets rerouted
+     - 835, 232, 0, 0; 1,887
+     - 815, 218, 0, 0; 2,003 (goals 1,104, 232, 0, 0 and 2,079)
+   * - Setup, func SS; hold at FF
+     - +20.1 ps; +12.0 ps
+     - +8.3 ps; +12.2 ps
+   * - Cells: synthesized; routed
+     - 74,850; 85,316
+     - 74,688; 85,826
+   * - Power on the workload; IR drop
+     - 147.0 mW; VDD 1.77%, VSS 1.72%
+     - 147.4 mW; VDD 1.78%, VSS 1.73%
+   * - ``clk`` at SS: insertion min, mean, max; late max and skew
+     - 221.9, 236.9, 257.7; 276.6 and 35.2 ps
+     - 217.2, 234.4, 260.4; 279.8 and 44.4 ps
+   * - Sensor interface, worst hold at FF
+     - 14.9 ps
+     - 16.0 ps
+   * - Mutants caught
+     - not restated here
+     - 26 of 30 and 19 of 20
+
+ECO 1's setup margin, +8.3 ps, lies on the idle ``scan_in[6]`` into the ring node's
+``config_hold[12]``, whose core-to-ring hold buffers the block's repair placed; it is the
+thinnest of the four levels.
+
+Not run: further DRC draws of the four layouts beyond each sign-off's default draw, and the
+release run of all seven levels from a clean clone.

@@ -670,6 +670,28 @@ specification's clock uncertainty. Area is the standard-cell area of the placed 
      - 0
      - 96,480
      - 13,687
+   * - M7
+     - b9ce78a
+     - block, whole sign-off with the release bars
+     - 3
+     - +9.3
+     - 0
+     - +12.2 ps
+     - none
+     - 0
+     - 85,229
+     - 12,299
+   * - M8
+     - b9ce78a
+     - ECO 1 on M7's block, whole sign-off with the release bars
+     - 3
+     - +8.3
+     - 0
+     - +12.2 ps
+     - none
+     - 0
+     - 85,826
+     - 12,362
 
 P1 and P2 ran on 05f86a7 with the configuration ring's RTL as it stood before its commit
 (48f4944), which changed it only in the register write of the report shapes. P3 likewise ran
@@ -715,7 +737,8 @@ M1 to M8 lay the four earlier levels out again with the mends (``fixes.rst``): M
 layouts of the block and the derivative, judged on the layout's timing and on the sign-off
 command's slack check alone, M1 with the flow unchanged, M2 with 10 ps of setup in hand and M3
 with the released pins, which the sign-offs took; M4 is the derivative's first whole sign-off,
-which failed only on the lock, and M5 to M8 the whole sign-offs with the release bars. The
+which failed only on the lock, and M5 to M8 the whole sign-offs with the release bars (M7 after a
+first run of the block that failed only on the record of its excepted endpoints). The
 global routing of the final layouts ended with 20 (block), 9 (derivative), 15 (speed grade) and
 41 (ECO 1) edges over the derated capacity, each with free tracks.
 Cell area is the sign-off command's standard-cell area of the routed block, and placed cells its
