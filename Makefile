@@ -20,8 +20,9 @@ export FLOW_HOME THREADS
 # Sources, in the order of the design description. A derivative names its own description and top on make's
 # command line, with the file of layout settings that are read after the block's (FLOW_VARIANT) and the folder that
 # it lays out from (LAYOUT_ROOT), whose flow/ holds its settings and macro placement beside the block's scripts.
-# TOOL_LAYOUT runs the layout tool where it is called, for the ECO's hand-off workspace.
-TOOL_LAYOUT := $(LAYOUT)
+# TOOL_LAYOUT runs the layout tool where it is called, with the thread count of the target that calls it, for
+# the ECO's hand-off workspace and the stages that choose their own folder.
+$(eval TOOL_LAYOUT = $(value LAYOUT))
 
 # Mends of the scheduler, the engines and the ring node's handshakes, which every level carries, each with the
 # bench cases of its engine count

@@ -4,10 +4,11 @@ Runs of the mends
 
 Release 1.6 mends four faults of the RTL (review rows Z1 to Z4) in every level. Runs F0 to F7
 mend the low-power revision ``csi_engine_x4_lp``, its spare-cell base ``csi_engine_x4_lp_spare``
-and ECO 2 ``csi_engine_x4_lp_eco2``, and runs M0 to M8 the four earlier levels. The mends are patches applied after each level's own
-(``fixes/patches/10-rtl.patch`` and ``30-bench.patch``), so each level was laid out once more
-from its patched copy: the revision and the base by new runs, ECO 2 by its ECO stage on the new
-base. Figures are the sign-off command's unless a project script is named, at SS in func for
+and ECO 2 ``csi_engine_x4_lp_eco2``, and runs M0 to M8 the four earlier levels. The mends are
+patches applied after each level's own (``fixes/patches/10-rtl.patch`` and a bench patch of the
+level's engine count), so each level was laid out once more from its patched copy: the block,
+the derivative, the speed grade, the revision and the base by new runs, ECO 1 and ECO 2 by their
+ECO stages on the new block and base. Figures are the sign-off command's unless a project script is named, at SS in func for
 setup and at FF in both modes for hold, and power on the workload at TT.
 
 F0: the tests before the mend

@@ -141,6 +141,6 @@ x4_lp_spare-signoff:
 x4_lp_spare-wiring-test: THREADS = 4
 x4_lp_spare-wiring-test: $(XLS_ROOT)/flow/settings.tcl
 	test -f $(XLS_BUILD)/6_final.odb
-	env --chdir=$(XLS_ROOT) WIRING_TEST_DIR=$(CURDIR)/$(XLS_BUILD)/wiring_test $(LAYOUT) \
+	env --chdir=$(XLS_ROOT) WIRING_TEST_DIR=$(CURDIR)/$(XLS_BUILD)/wiring_test $(TOOL_LAYOUT) \
 	  $(CURDIR)/tests/wiring/wiring_count.tcl 2>&1 | tee $(XLS_BUILD)/logs/wiring_test.log | grep -E '^(PASS|FAIL|wiring)'
 	grep -q '^wiring count: all cases as stated' $(XLS_BUILD)/logs/wiring_test.log
