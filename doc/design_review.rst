@@ -659,7 +659,7 @@ Mends of release 1.6
 Four faults of the RTL were found after release 1.5 by cases worked through the interface's
 rules, and they held in every level. Release 1.6 mends them in all seven levels with one RTL
 patch (``fixes/patches/10-rtl.patch``) and a bench patch for each engine count. Rows Z1 to Z4 are
-the faults, Z5 to Z8 what was found in mending the three low-power levels, and Z9 to Z14 what
+the faults, Z5 to Z8 what was found in mending the three low-power levels, and Z9 to Z16 what
 was found in mending ``csi_engine``, ``csi_engine_eco1``, ``csi_engine_x4`` and
 ``csi_engine_x4_1300``. Runs F0 to F7 and M0 to M8 are in *Runs of the mends*.
 
@@ -808,3 +808,21 @@ was found in mending ``csi_engine``, ``csi_engine_eco1``, ``csi_engine_x4`` and
      - Major
      - ECO 1 cuts only links whose second flop shifts from the first through buffers alone.
      - ECO 1's stage on the mended block (M3) and its sign-off (M8).
+   * - Z15
+     - Found in M7: the block's first whole sign-off failed only on the record, because its
+       nine exceptions, with release 1.0's reasons, now cover 538 endpoints against 530 (ECO
+       1's 588 against 582).
+     - Minor
+     - The figures were recorded again. The likely cause, scan chains that start on
+       ``clk_ring`` in four places rather than two after the new stitching, was reasoned and
+       not traced endpoint by endpoint.
+     - M7 and M8 (record 16 of 16).
+   * - Z16
+     - Found by reasoning on Z13: the top-level make now holds the block's layout command,
+       which changes into the block's folder, so ECO 2's stages and the base's wiring test,
+       which change into their own folders first, would have run it from the wrong place.
+     - Major
+     - Those two call the layout tool directly (``TOOL_LAYOUT``), with their own thread count
+       as before.
+     - CI on a clean clone (README), which runs ECO 2's stage and the wiring test and
+       compares ECO 2's routed DEF with its recorded hash.

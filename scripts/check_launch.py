@@ -60,7 +60,9 @@ def flag(value):
 
 def kit_libraries():
     """The Liberty files that synthesis reads, as the make file names them."""
-    run = subprocess.run(["make", "-s", "--no-print-directory", "-C", str(ROOT),
+    # Name a description, so that make does not build the block's mended copy for this query, which other
+    # levels' runs may be reading or writing at the same time
+    run = subprocess.run(["make", "-s", "--no-print-directory", "-C", str(ROOT), f"DESIGN_JSON={ROOT / 'design.json'}",
                           "--eval=launch-libraries: ; @echo $(SLOW_LIBS)", "launch-libraries"],
                          capture_output=True, text=True)
     if run.returncode != 0 or not run.stdout.split():
